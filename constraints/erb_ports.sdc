@@ -29,3 +29,10 @@ set_input_delay {*}$apb_clock -max 4000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs
 set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# Scan ports
+# The tester changes scan_in and strobes scan_out only while the chains shift, so in these modes both are static test pads, bounded by the 4 ns test pad budget and with no hold check.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 4000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]

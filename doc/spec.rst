@@ -690,9 +690,13 @@ valid out, 64 data and one valid in, and its tick) sit under its own slice, and
 Power grid
 ----------
 
-The grid has M1 and M2 rails, vertical M5 straps that also cross the macros and
-reach their M4 supply pins, horizontal M6 straps, and a mesh on M8 and M9 that
-brings the supply in from M9 pins. Signals use M1 to M7 only. The static IR drop
+The grid has M1 and M2 rails, vertical M5 straps every 2.7 um that also cross
+the macros and reach their M4 supply pins, horizontal M6 straps every 5.4 um,
+narrow vertical M7 straps every 11.52 um, and a mesh of 1.6 um straps every
+5.4 um on M8 and M9 that brings the supply in from the M9 pins. Each strap layer
+connects only to the next, since a via stack from M5 to M8 leaves an M6 pad
+taller than M6 may be. The M7 straps take about 7.5% of the M7 tracks and the M5
+straps about 20% of the M5 tracks. Signals use M1 to M7 only. The static IR drop
 at the typical corner must stay within 2% per rail, with 1.5 mW drawn by each
 macro.
 

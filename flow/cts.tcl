@@ -36,8 +36,10 @@ foreach group [$block getGroups] {
 # Build the tree from SLVT buffers
 # The builder's own rule would widen the root net of every gated branch, 555 nets that then crowd M2 and M3
 # among the cell pins; the trunk gets its rule below instead.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets \
-  -apply_ndr none
+# Dummy loads are left out, since they only burn power in the free-running part of the tree.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -sink_clustering_buffer $clock_sink_buffer -macro_clustering_size $clock_gate_cluster_size \
+  -macro_clustering_max_diameter $clock_gate_cluster_diameter -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 
 # Tell a cell that the tree builder added
 proc is_tree_buffer {inst} {
@@ -116,8 +118,17 @@ foreach {iterm net_name} $macro_clocks {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  lassign [[$feed getFirstOutput] getAvgXY] found feed_x feed_y
-  $buffer setLocation [expr {round($feed_x)}] [expr {round($feed_y)}]
+
+  # Place the buffer in the channel beside the macro pin, just past the halo, so that the buffer input
+  # rather than the macro pin takes the long wire from the feed
+  set macro_box [[$iterm getInst] getBBox]
+  set offset [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - $offset - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $offset}]
+  }
+  $buffer setLocation $buffer_x [expr {round($y)}]
   $buffer setPlacementStatus PLACED
 }
 puts "Macro clock pins hung on the register tree: $count"
@@ -208,6 +219,153 @@ foreach gate [$block getInsts] {
   }
   estimate_parasitics -placement
   puts [format "Root gate %s fed from its controller, %.1f ps earlier; %d balancing buffers taken out" [$gate getName] $saved $removed]
+}
+
+# Take out the balancing chains between each clock port and its controller's own flops
+# The builder delays those flops to match the trees below the gates, and the chains only add power.
+foreach port {clk_core clk_host pclk scan_clk} {
+  set chain {}
+  set pending [list [$block findNet $port]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![is_tree_buffer $inst]} {
+        continue
+      }
+      if {[string match delaybuf* [$inst getName]]} {
+        lappend chain $inst
+      }
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  foreach inst $chain {
+    bypass_buffer $inst
+  }
+  puts "Port $port: [llength $chain] balancing buffers taken out ahead of the controller"
+}
+estimate_parasitics -placement
+
+# Find the leaf nets on which a register clock pin sees more than the slew limit
+proc slow_leaves {limit} {
+  sta::worst_slack_cmd max
+  set slow {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $slow $net]} {
+      continue
+    }
+    if {[get_property [get_pins [$inst getName]/CLK] slew_max] > $limit} {
+      dict set slow $net 1
+    }
+  }
+  return [dict keys $slow]
+}
+
+# Place a cell with its centre on the mean position of some pins
+proc place_at_centre {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set master [$inst getMaster]
+  set count [llength $iterms]
+  $inst setLocation [expr {round($sum_x / $count - [$master getWidth] / 2)}] [expr {round($sum_y / $count - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Split the slow leaf nets, each between its buffer and a copy of that buffer on the same input net
+# The builder clusters registers only on nets of 200 or more, and ends a smaller gated branch at 15
+# registers a leaf however far apart they sit. On the widely spread capture and replay entries the leaf
+# wire then sets the slew. A copy adds no level to the tree.
+proc split_slow_leaves {limit passes} {
+  global copies
+  set block [ord::get_db_block]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set slow [slow_leaves $limit]
+    set split 0
+    foreach net $slow {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+        puts "Slow leaf [$net getName] has no tree buffer to copy"
+        continue
+      }
+      set buffer [$driver getInst]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $buffer && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] < 2} {
+        puts "Slow leaf [$net getName] has a single load"
+        continue
+      }
+
+      # Order the loads along the longer side of the net and give the far half to the copy
+      set box [$net getTermBBox]
+      set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+      set ordered [lsort -real -index 0 [lmap load $loads { list [lindex [$load getAvgXY] $axis] $load }]]
+      set half [expr {[llength $ordered] / 2}]
+      set near [lmap item [lrange $ordered 0 [expr {$half - 1}]] { lindex $item 1 }]
+      set far [lmap item [lrange $ordered $half end] { lindex $item 1 }]
+      incr copies
+      set copy [odb::dbInst_create $block [$buffer getMaster] clock_leaf_buffer_$copies]
+      set output [odb::dbNet_create $block clock_leaf_$copies]
+      $output setSigType [$net getSigType]
+      [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach load $far {
+        $load disconnect
+        $load connect $output
+      }
+      place_at_centre $buffer $near
+      place_at_centre $copy $far
+      incr split
+    }
+    estimate_parasitics -placement
+    puts "Leaf split pass $pass: [llength $slow] leaf nets over $limit ps, $split split"
+    if {$split == 0} {
+      break
+    }
+  }
+}
+set copies 0
+split_slow_leaves $clock_leaf_slew $clock_leaf_passes
+
+# Legalize the tree buffers and split again where the move slowed a leaf
+detailed_placement
+estimate_parasitics -placement
+split_slow_leaves $clock_leaf_slew $clock_leaf_passes
+puts "Leaf buffer copies: $copies"
+
+# Report the worst register and macro clock pin slew
+sta::worst_slack_cmd max
+foreach kind {register macro} {
+  set worst 0
+  set worst_pin ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {$kind eq "macro"} {
+      set pins [expr {[$master isBlock] ? {rclk wclk} : {}}]
+    } else {
+      set pins [expr {[regexp {^(DFF|SDF)} [$master getName]] ? "CLK" : {}}]
+    }
+    foreach pin $pins {
+      set slew [get_property [get_pins [$inst getName]/$pin] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$inst getName]/$pin
+      }
+    }
+  }
+  puts [format "Worst %s clock pin slew: %.1f ps at %s" $kind $worst $worst_pin]
 }
 
 # Give the trunk of each domain double width and double spacing: the nets that leave the fenced controller

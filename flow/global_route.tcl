@@ -3,6 +3,12 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
 
+# Repair on the global routes: slew and capacitance margins in percent, setup and hold margins in ps
+set route_slew_margin 30
+set route_cap_margin 10
+set route_setup_margin 25
+set route_hold_margin 20
+
 # Read the repaired design at the slow and fast corners
 read_stage repair {SS FF}
 set_wire_parasitics
@@ -18,6 +24,19 @@ set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
 # the detailed router, whose violation count is the measure.
 global_route -allow_congestion -verbose
 
+# Repair slew and capacitance on the global routes, with the test controls free, and route the changed nets again
+# The extracted wires give the far loads of long nets up to 1.5 times the slew of the global routes, so
+# the repair aims that far below the limit. A second pass takes the nets that the first one's legalization
+# and new routes made longer.
+unset_case_analysis [get_ports {test_mode scan_en}]
+foreach pass {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+}
+
 # Repair what the global routes broke in the functional and capture modes, and route the changed nets again
 # Shift mode follows in a session of its own (shift_repair.tcl).
 foreach mode {func capture} {
@@ -26,15 +45,16 @@ foreach mode {func capture} {
   report_stage_slack global_route $mode
   set broken 0
   foreach corner [sta::scenes] {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    if {[sta::worst_slack -max -corner $corner] < $route_setup_margin ||
+        [sta::worst_slack -min -corner $corner] < $route_hold_margin} {
       set broken 1
     }
   }
   if {$broken} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
     unset_dont_use $hold_buffers
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    repair_timing -hold -setup_margin $route_setup_margin -hold_margin $route_hold_margin
     set_dont_use $hold_buffers
     detailed_placement
     global_route -end_incremental -allow_congestion
@@ -49,6 +69,7 @@ foreach mode {func capture} {
   estimate_parasitics -global_routing
   report_stage_slack global_route_final $mode
 }
+report_check_types -max_slew -max_capacitance -violators
 
 # Check antennas, of which the kit's technology has no rules
 check_antennas -report_file $build/reports/antennas.txt

@@ -6,26 +6,23 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Cell rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 with the block pins on M9
-# The M8 straps lie between the M6 pairs, so that the stacked vias from M5 meet no M6 strap of the other net.
+# Cell rails on M1 and M2, straps on M5 to M7, and a mesh on M8 and M9 with the block pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-lassign $m5_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $m6_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $m8_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $m9_strap width spacing pitch offset
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
+foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap M8 $m8_strap M9 $m9_strap] {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 
-# Vias between the layers
-# The M5 straps reach the mesh through stacked vias. The default cut arrays above M6 stand too close for the kit's rules.
+# Vias between neighbouring layers
+# Each strap layer connects only to the next, because a stacked via leaves an M6 pad taller than M6 may be.
+# The default cut arrays from V6 upwards stand closer than the kit's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro supply pins on M4, reached from the M5 straps that cross them

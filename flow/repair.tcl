@@ -3,6 +3,11 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
 
+# Slew and capacitance margins in percent, and the fanout limit, of the repair on the placement estimate
+set repair_slew_margin 20
+set repair_cap_margin 10
+set repair_max_fanout 24
+
 # Read the tree at the slow and fast corners, the macros by their typical view in both
 read_stage cts {SS FF}
 set_wire_parasitics
@@ -16,8 +21,11 @@ report_stage_slack cts $flow_mode
 # Repair slew, capacitance and fanout, with the test controls free
 # Case analysis holds test_mode and scan_en constant in every mode, and repair_design leaves a constant
 # net alone, so without this their single port buffers would drive every scan flop and clock gate.
+# The placement estimate gives the far loads of long nets with many loads as little as a third of
+# their extracted slew, so the repair aims below the limit and splits wide nets.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints $flow_mode 1
 estimate_parasitics -placement
 

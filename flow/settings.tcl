@@ -84,10 +84,11 @@ set pin_layers_west {M4 M6}
 
 # Power grid straps: width, spacing, pitch and offset in um
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.30}
+set m5_strap {0.12 1.23 2.7 0.30}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m8_strap {1.2 1.0 21.6 1.85}
-set m9_strap {1.6 1.6 21.6 2.0}
+set m7_strap {0.288 5.472 11.52 2.7}
+set m8_strap {1.6 1.1 5.4 1.85}
+set m9_strap {1.6 1.1 5.4 2.0}
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Placement
@@ -96,19 +97,25 @@ set place_pad 0
 set clock_fence 6.0
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_sink_buffer BUFx12_ASAP7_75t_SL
+set clock_gate_cluster_size 10
+set clock_gate_cluster_diameter 80
 set clock_wire_layer M5
-set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 set macro_clock_climb 2
+# Register clock pin slew at SS on the placement estimate, in ps, and the passes that split leaf nets to meet it
+set clock_leaf_slew 35
+set clock_leaf_passes 4
 # Stronger cells for the clock controllers and root gates
 set controller_sizes {ICGx1_ASAP7_75t_SL ICGx4_ASAP7_75t_SL OR2x2_ASAP7_75t_SL OR2x6_ASAP7_75t_SL}
 set insertion_limit 350
 set skew_limit 80
 
 # Timing repair after the tree, in ps
-set setup_margin 10
-set hold_margin 10
+set setup_margin 40
+set hold_margin 20
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
