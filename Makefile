@@ -141,7 +141,11 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/route.tcl $(FLOW_FILES)
 # Timing fixes on the routed database, where the extracted wires miss setup or hold
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl $(FLOW_FILES) $(SDC)
+# The extraction runs in a session of its own, since it drops the router's patches from the database
+# that the repair then writes.
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco_timing.tcl flow/eco.tcl $(FLOW_FILES) $(SDC)
+	@mkdir -p $(BUILD)/reports
+	$(OPENROAD) flow/eco_timing.tcl > $(BUILD)/logs/eco_timing.log 2>&1 || { tail -5 $(BUILD)/logs/eco_timing.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -5 $(BUILD)/logs/eco.log; exit 1; }
 
 # Final database, DEF, netlist and parasitics, with the routed timing, and the GDS

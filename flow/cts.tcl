@@ -159,6 +159,27 @@ proc bypass_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# List the tree buffers below a net, in order of depth, each with the net that feeds it
+proc tree_buffers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![is_tree_buffer $inst]} {
+        continue
+      }
+      lappend found [list $inst $net]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
 # Feed each root gate straight from its controller, since the tree builder put buffers between them
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -182,22 +203,11 @@ foreach gate [$block getInsts] {
 
   # Take the same delay out of the controller's other branches, one balancing buffer at a time
   set chains {}
-  set pending [list $controller_net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![is_tree_buffer $inst]} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {[string match delaybuf* [$inst getName]] && ($driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]])} {
-        lappend chains $inst
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
+  foreach item [tree_buffers_below $controller_net] {
+    lassign $item inst net
+    set driver [$net getFirstOutput]
+    if {[string match delaybuf* [$inst getName]] && ($driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]])} {
+      lappend chains $inst
     }
   }
   set removed 0
@@ -225,18 +235,10 @@ foreach gate [$block getInsts] {
 # The builder delays those flops to match the trees below the gates, and the chains only add power.
 foreach port {clk_core clk_host pclk scan_clk} {
   set chain {}
-  set pending [list [$block findNet $port]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT" || ![is_tree_buffer $inst]} {
-        continue
-      }
-      if {[string match delaybuf* [$inst getName]]} {
-        lappend chain $inst
-      }
-      lappend pending [[$inst findITerm Y] getNet]
+  foreach item [tree_buffers_below [$block findNet $port]] {
+    set inst [lindex $item 0]
+    if {[string match delaybuf* [$inst getName]]} {
+      lappend chain $inst
     }
   }
   foreach inst $chain {
