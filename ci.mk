@@ -21,14 +21,15 @@ ci_function:
 	$(CI_SIGNOFF) --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function; \
 	echo $$? > $(CI_OUT)/function.status
 
-# Synthesis, floorplan and global placement, with the flow's own checks
+# Synthesis, floorplan, placement and scan stitching, with the flow's own checks
 ci_flow:
-	$(MAKE) --no-print-directory place timing; \
+	$(MAKE) --no-print-directory place timing scan_stitch; \
 	echo $$? > $(CI_OUT)/flow.status
 
-# Constraints and taps on the placed database
+# Constraints and taps on the placed database with its scan chains, since the constraints bound the
+# scan ports, which only the stitched chains connect
 ci_early:
-	$(CI_SIGNOFF) --early $(BUILD)/place.odb -j 8 --out build/signoff/ci_early; \
+	$(CI_SIGNOFF) --early $(BUILD)/scan.odb -j 8 --out build/signoff/ci_early; \
 	echo $$? > $(CI_OUT)/early.status
 
 # Floorplan and scan targets, the clock controllers and the four-state reset run, each with its failure test

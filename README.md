@@ -102,7 +102,7 @@ rumur for the protocol models (`apt-get install rumur`). The ASAP7 platform is r
 
 | Command | What it does |
 |---|---|
-| `make ci` | **The test command**: bench, mutants and lock checks, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the clock controller bench and the four-state reset run, each with its failure test |
+| `make ci` | **The test command**: bench, mutants and lock checks, the flow through placement and scan stitching, `signoff run --early` on the placed database with its chains, the floorplan check, the clock controller bench and the four-state reset run, each with its failure test |
 | `make synth`, `floorplan`, `place`, `scan_stitch`, `cts`, `repair`, `global_route`, `route`, `eco`, `final` | the flow stage by stage, each saving a database under `build/flow/p1250/` |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner |
 | `make signoff` | the whole flow to GDS and views, then the sign-off command in full beside the project's own checks |
