@@ -386,13 +386,11 @@ Implementation
        against the kit's 60 ps for clock pins, and the late macro pins raised
        the clk_host skew.
      - serious
-     - Open. A trial of the tree stage that places each macro clock buffer
-       beside its pin brought the worst macro pin slew at TT to 38 and 40 ps
-       (placement estimates); it is to be taken into the tree stage. Done as an
-       ECO on the routed database, the move sent the router's first pass to
-       1.2 million markers and was stopped. On the routed run the sign-off
-       clock check reads 72.9 ps at TT at worst, on 30 register clock pins of
-       gated leaf nets.
+     - Closed. The tree stage places each macro clock buffer beside its pin,
+       builds BUFx12 leaves and splits each leaf net whose register pins read
+       over 35 ps at SS onto a copy of its buffer. On run p1250's second pass
+       the sign-off clock check reads 46.2 ps at TT at worst, and the project's
+       clock report 49.8 ps at SS, on the extracted wires.
      - The project's clock tree report, worst sink slew per domain in every
        mode and corner; sign-off check clocks.
    * - I11
@@ -408,7 +406,9 @@ Implementation
        lower the workload too. Even a tree that drew nothing would leave 16%,
        because the 940 ungated flops (ring pointers, synchronizers, the slices'
        counters) draw 1.05 mW. Meeting 15% needs those banks gated as well,
-       which is an RTL change after the freeze.
+       which is an RTL change after the freeze. The tree stage now builds such
+       a tree; on run p1250's second pass the idle run draws 5.56 of the
+       workload's 19.31 mW of standard-cell power at TT, 28.8%.
      - The project's idle ratio check on the final netlist and parasitics.
    * - I12
      - The plan asks for the clock trunk on M6 and M7. The global router has no
@@ -424,3 +424,15 @@ Implementation
        and the default width; their layers follow the global router.
      - Clock trunk list in the tree stage's report; router markers of the
        detailed route; sign-off check routing.
+   * - I13
+     - The clk_core tree grows between the tree stage and the extracted
+       wires. On run p1250's second pass the stage's estimate read 344.8 ps
+       of insertion and 70.5 ps of skew at SS; the extracted wires read
+       358.1 ps (361.7 ps in shift) and 84.9 ps, against 350 and 80. The
+       latest register is a synchronizer stage of the replay ring 2 write
+       pointer, on the ungated branch.
+     - serious
+     - Open. The tree stage needs an insertion target about 15 ps under the
+       limit, or the ungated branch's leaves nearer the controller.
+     - The project's clock tree report on the final database and its
+       extracted wires (make clock_report_final).

@@ -109,6 +109,36 @@ area without taps and fill.
      - 0 after 20 iterations (89 min)
      - 80,732 placed
      - 12,579.2
+   * - p1250 second pass, repair
+     - 4b24cac, flow 2998253
+     - repair in func, capture and shift
+     - +40.1 / +37.4
+     - 0
+     - +35.8 SS, +10.1 FF; shift +18.7 FF
+     - not run
+     - not run
+     - 82,740
+     - 12,474.1
+   * - p1250 second pass, global route
+     - 4b24cac, flow 2998253
+     - global route, slew and timing repair
+     - +18.6 / +18.6 (after the shift session)
+     - 0
+     - +35.0 SS, +7.9 FF; shift +7.3 FF
+     - 0
+     - first pass 32,928
+     - not recorded
+     - not recorded
+   * - p1250 second pass, detailed route and ECO
+     - 4b24cac, flow 187e25a
+     - detailed route, SLVT swap ECO, final
+     - +20.0 / +21.8 (extracted; -23.8 / +21.8 before the ECO)
+     - 0
+     - +5.8 FF
+     - 0
+     - 0 after 32 passes (78 min)
+     - 84,855 placed
+     - 12,724.1
 
 Run p1250: first full-size placement
 ====================================
@@ -274,3 +304,108 @@ routed database, whose own full run had given the same 22 passes.
    idle ratio 29.9% (6.73 of 22.52 mW of standard-cell power at TT)
    clock trees (project's report, extracted wires): 27 of 27 domain, mode and corner cases met,
    worst insertion 341.0 ps, worst skew 74.9 ps
+
+Run p1250, second pass on the frozen RTL: grid, tree and repair for the sign-off misses
+======================================================================================
+
+This run takes the same RTL (commit 4b24cac) through the flow of commits 2998253 to 1c14145, which
+answer the six open items of the first full sign-off. Synthesis gave the same netlist as before
+(60,861 cells, byte for byte), and placement the same 61,208 cells.
+
+Power grid. The sign-off drop sat in the macro row, where current ran up to about 10 um along the
+0.12 um M5 straps to the next stacked via up to M8; with M5's resistance set to nearly zero the old
+grid's drop fell from 3.44% to 1.40%, while M6 hardly mattered. The M6.W.2 markers came from the
+M5-M8 via stacks, whose M6 pads are 1.146 um tall. The new grid has M5 straps every 2.7 um, narrow
+M7 straps every 11.52 um, a 1.6 um M8 and M9 mesh every 5.4 um (34 VDD and 35 VSS pins on M9), and
+connects each strap layer only to the next (-cut_pitch 0.078 from M6 to M8, 0.114 from M8 to M9).
+With sign-off's own instance power and layer resistances, OpenROAD's analyze_power_grid on the old
+grid gave exactly sign-off's 3.44% and 3.23%, and on the new grid 1.13% and 1.23%. The kit's deck,
+run from M3 and V2 upwards on a layout of the grid alone, found 455 M6.W.2 markers on the old grid
+and none on the new one, and no V6 to V8 spacing, width or enclosure markers. The straps take about
+20% of the M5 tracks and 7.5% of the M7 tracks.
+
+Clock tree. The 30 register clock pins over 60 ps were already over it at the tree stage's own
+estimate: the tree builder clusters registers only on nets of 200 or more loads, and ends a smaller
+gated branch at 15 registers a leaf however far apart they sit (for example 6 capture flops over
+44 x 44 um on one buffer). The stage now builds with BUFx12 leaves, clusters the gate pins (10 within
+80 um), adds no dummy loads, places each register file clock buffer beside its pin, takes out the
+balancing chains between each clock port and its controller's own flops (16, 16 and 9 buffers), and
+splits each leaf net whose register pins read over 35 ps at SS onto a copy of its buffer on the same
+input net (70 copies). At the stage's estimate the worst register clock pin is 34.8 ps and the worst
+register file clock pin 34.3 ps at SS (83.2 and 196 ps before); the tree has 2,892 cells against
+4,010. The project's clock report meets all 27 cases at the tree stage, worst insertion 344.8 ps
+(clk_core, shift, SS), worst skew 70.5 ps.
+
+Repair before routing. The 1,510 slew misses sat on 100 nets, most of them placement buffers with
+55 to 101 loads. All existed at the repair stage with the same loads; the placement estimate put
+every one of those pins at or under 320 ps, the global routes put 567 over, and the extracted wires
+1,510 (extracted over global-route slew: median 1.17, at most 1.48; over the placement estimate:
+median 1.39, at most 3.05). The setup miss ran through one of those nets (716 ps of input slew). The
+repair stage now limits fanout to 24 and keeps a 20% slew margin, and the global-route stage runs
+two passes of slew repair on the global routes with a 30% margin before its timing repair, whose
+margins are 25 ps of setup and 20 ps of hold.
+
+::
+
+   After repair: 82,740 standard cells, 12,474.1 um2, SLVT 3.8%
+     func/capture: setup +37.4 ps (SS), hold +35.8 ps (SS), +10.1 ps (FF)
+     shift: hold +39.7 ps (SS), +18.7 ps (FF)
+   Global route: 0 overflow, 85,142 nets, 715,124 um
+     slew repair: 258 then 15 violations on the global routes, 482 buffers
+     func/capture after repair: setup +25.2 ps (SS), hold +42.0 ps (SS), +20.0 ps (FF)
+     after the shift session: func setup +18.6 ps (SS), hold +7.9 ps (FF); no slew or
+     capacitance violator
+   Detailed route: 0 markers after 32 iterations, 78 minutes (8 threads, 30 GB at its peak),
+     908,487 vias
+   Extracted, before the ECO: setup -23.8 ps at SS on 21 func endpoints (-4.4 ps on one in capture),
+     hold +5.8 ps at FF, no slew or capacitance miss
+
+The setup misses on the extracted wires run from the core peer synchronizer's last stage through a
+chain of eight buffers (fanout 24 each, up to 195 ps of slew) to the capture merge's select
+registers; at global route, after the shift session, the worst func setup slack had read +18.6 ps.
+
+The ECO stage as committed in 79b151d repaired those on the extracted wires (30 slew buffers, 3
+resizes, 10 hold buffers; 40 cells, 92 nets to route again) and rerouted incrementally. The detailed
+router stopped once on a scan enable pin without an access point (DRT-1231, u_capture.age[4]); on the
+second attempt its first pass left 1,703 markers, and it held at 454 markers from its eighth pass through all 41
+iterations, about 40 minutes at 31 GB, before the script failed on a marker file name that it did not
+substitute. That database was not used. The stage now swaps each LVT cell of a path under 10 ps of
+setup slack for its SLVT twin (commit 187e25a), which keeps footprint, pins and wires: 110 cells in one
+round, setup at SS from -23.8 to +21.8 ps in func and capture, hold unchanged at +5.8 ps at FF, on the
+routed database's extracted wires, in 7 minutes.
+
+The tree stage's two walks through the tree buffers are now one procedure (commit 79b151d); rerun
+from this run's scan database, the stage wrote a database whose DEF is byte for byte the one of this
+run, so the later stages were kept.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_RECORD=--record`` on this run built the final database, the GDS and the views
+and ran ``signoff run`` in full beside the project's own checks (32 minutes at ``-j 6``). Every check
+of the sign-off command passed; the verdict was SIGNOFF FAIL only because signoff/pending still held
+the rows of the first pass's misses (slack, electrical, clocks, ir and drc), under which nothing
+failed any more. With those rows removed, ``signoff run signoff/erb.toml -j 8 --record`` on the same
+files gave SIGNOFF PASS: 28 checks passed and 6 did not apply (frozen, antenna, rebuilt, levels,
+faults, record). Excerpt in runs/signoff_p1250.txt, figures in runs/signoff.csv.
+
+::
+
+   placed cells 84,855, cell area 12,724 um2, utilization 64.9%
+   wire 576,358 um, 908,487 vias, router markers 0, DRC 0 (52,556 markers of the kit's stock rules)
+   setup +21.8 ps (SS, func and capture), hold +5.8 ps (FF)
+   clock slew 46.2 ps at TT, clock latency 408 ps (largest mean arrival, shift mode at SS)
+   IR drop 1.22% (8.54 mV)
+   power 92.08 mW (macros 77.65 mW by the specification's 1.5 mW each)
+   mutants 96.7%, in control logic 90%; coverage 100% of lines and branches
+
+The project's own checks in the same run: the first pass of ``make signoff`` found the scan chain
+check and the shift simulation failing on the final database, because the chain check knew only the
+LVT scan flops and the ECO had swapped 30 of them to SLVT. With the twins counted (commit 3bb6642)
+both pass. Of the 12 own checks and failure tests, 10 pass and 2 are open with their pending rows:
+
+::
+
+   idle ratio 28.8% (5.56 of 19.31 mW of standard-cell power at TT) against 15%
+   clock trees (project's report, extracted wires): 24 of 27 cases met; clk_core at SS
+   358.1 ps of insertion (361.7 ps in shift) against 350, and 84.9 ps of skew against 80

@@ -12,7 +12,7 @@ level named `erb`.
 
 ![Final layout of erb, run p1250 on the frozen RTL](runs/final_p1250.png)
 
-Final database of run p1250 on the frozen RTL (commit 4b24cac, flow d52521a), cells and fill: twelve
+Final database of run p1250, second pass, on the frozen RTL (commit 4b24cac, flow 187e25a), cells and fill: twelve
 macros in one row across the middle, ingress and drain to the north, the four domain slices and the
 merge to the south. The placed database of the earlier run is in [runs/place_p1250.png](runs/place_p1250.png).
 
@@ -22,40 +22,44 @@ The RTL is **frozen at commit 4b24cac** (see RTL freeze below). The flow takes i
 synthesis, floorplan, placement, scan stitching, the clock tree, repair in all three modes, global
 and detailed routing, the ECO stage, the final database, the GDS and the hand-off views, all by make.
 `make signoff` runs the sign-off command in all three modes at SS, TT and FF beside the project's own
-checks. The block is **not signed off**: `make signoff` on run p1250 of the frozen RTL (flow commit
-8437508) gives **SIGNOFF OPEN**: 22 checks pass, 6 are open (ir, drc, slack, clocks, electrical,
-constrained), and each miss is a row of [signoff/pending](signoff/pending) with its figure; of the
-project's own 12 checks and tests, 11 pass and the idle ratio is open. The main figures are recorded
-in [runs/signoff.csv](runs/signoff.csv). The figures below name the run and commit they come from;
-the run records are in [runs/runs.rst](runs/runs.rst), the sign-off excerpt in
+checks.
+
+Run p1250 of the frozen RTL with the flow of commit 187e25a (the second full pass, run record in
+[runs/runs.rst](runs/runs.rst)) gives, from `signoff run` in full with signoff/pending as committed
+here: **SIGNOFF PASS**, 28 checks passed in all three modes at SS, TT and FF, among them slack,
+electrical, clocks, ir, drc, routing and LVS, and none open. The block is still **not done**:
+two of the project's own checks miss their limits, each with its row in
+[signoff/pending](signoff/pending): the idle ratio (28.8% against 15%) and the clock trees'
+insertion delay and skew on clk_core at SS (358.1 ps against 350, 84.9 ps against 80). The main
+figures are recorded in [runs/signoff.csv](runs/signoff.csv), the sign-off excerpt in
 [runs/signoff_p1250.txt](runs/signoff_p1250.txt).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Ingest throughput | 2.0 records per host cycle | 2.000 | bench run `test=workload`, commit 78bb175 |
-| Capture throughput | 2.0 responses per core cycle | 2.000 | bench run `test=workload`, commit 78bb175 |
-| Bench, gate-level runs, equivalence, RTL match, crossings, structure, routing, LVS, power | pass | pass | sign-off of run p1250 |
-| Coverage | 90% of lines and branches | 100% of 797 lines, 100% of 299 branches | sign-off of run p1250 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff run --only mutants`, commit 78bb175 |
+| Ingest throughput | 2.0 records per host cycle | 2.000 | sign-off bench, run p1250 (second pass) |
+| Capture throughput | 2.0 responses per core cycle | 2.000 | sign-off bench, run p1250 (second pass) |
+| Bench, gate-level runs, equivalence, RTL match, crossings, structure, routing, LVS, power | pass | pass | sign-off of run p1250 (second pass) |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off of run p1250 (second pass) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off of run p1250 (second pass) |
 | Placed setup at SS, clk_core / clk_host (func and capture) | no worse than -62 / -50 ps | +46.3 / +1.5 ps | run p1250 on commit 4b24cac |
 | Starting utilization after the scan swap | 53% at 1.4 to 1 | 52.9%, core 186.894 x 133.650 um | run p1250 on commit 4b24cac |
-| Scan chains | at most 32, one domain each, balanced | 32: 24 x 462..463, 6 x 730..731, 2 x 230; shift simulation passes | run p1250, scan stage |
-| Global route overflow | 0 | 0 | run p1250, global route |
-| Detailed route markers | 0 | 0 (sign-off routing check passes) | run p1250, route stage, flow d52521a |
-| Setup slack, all modes and corners | 0 ps | -18.7 ps at SS (8 endpoints, func and capture) | sign-off of run p1250 |
-| Hold slack, all modes and corners | 0 ps | -5.0 ps at FF (5 or 6 endpoints) | sign-off of run p1250 |
-| Slew, Liberty's limit | 0.32 ns | 0.72 ns worst, 1,510 pins over at SS | sign-off of run p1250 |
-| Clock pin slew at TT | 60 ps (kit) | 72.9 ps, 30 of 15,974 pins over | sign-off of run p1250 |
-| Insertion delay, worst over modes and corners, clk_core / clk_host / pclk | 350 ps | 341.0 / 318.2 / 229.4 ps (shift, SS) | `make clock_report_final`, run p1250, extracted wires |
-| Skew, worst over modes and corners, clk_core / clk_host / pclk | 80 ps | 64.3 / 74.9 / 48.4 ps; 27 of 27 domains met | `make clock_report_final`, run p1250, extracted wires |
-| Static IR drop | 2% per rail | 3.44% VDD, 3.23% VSS | sign-off of run p1250 |
-| DRC (kit deck) | none | 90 markers of M6.W.2 at the grid's stacked vias | sign-off of run p1250 |
-| Power at the workload | (figure) | 94.57 mW, of which 77.65 mW the register files as specified | sign-off of run p1250 |
-| Standard cells (no taps or fill) | about 50,000 | 61,208 placed, 78,048 after repair, 80,732 at the end | run p1250 |
-| SLVT share | at most 28% of cells | 5.1% after repair | run p1250 |
+| Scan chains | at most 32, one domain each, balanced | 32: 24 x 462..463, 6 x 730..731, 2 x 230; shift simulation passes on the final database | run p1250 (second pass), `make scan_check_final scan_sim_final` |
+| Global route overflow | 0 | 0 | run p1250 (second pass), global route |
+| Detailed route markers | 0 | 0 (sign-off routing check passes) | run p1250 (second pass), 32 passes in 78 min |
+| Setup slack, all modes and corners | 0 ps | +21.8 ps (SS, func and capture) | sign-off of run p1250 (second pass) |
+| Hold slack, all modes and corners | 0 ps | +5.8 ps (FF) | sign-off of run p1250 (second pass) |
+| Slew, capacitance, fanout | Liberty's limits | no miss | sign-off of run p1250 (second pass) |
+| Clock pin slew at TT | 60 ps (kit) | 46.2 ps | sign-off of run p1250 (second pass) |
+| Insertion delay, worst over modes and corners, clk_core / clk_host / pclk | 350 ps | 361.7 / 331.1 / 224.9 ps (SS); **missed** on clk_core | `make clock_report_final`, run p1250 (second pass), extracted wires |
+| Skew, worst over modes and corners, clk_core / clk_host / pclk | 80 ps | 84.9 / 68.7 / 42.9 ps (SS); **missed** on clk_core; 24 of 27 cases met | `make clock_report_final`, run p1250 (second pass), extracted wires |
+| Static IR drop | 2% per rail | 1.22% | sign-off of run p1250 (second pass) |
+| DRC (kit deck) | none | none | sign-off of run p1250 (second pass) |
+| Power at the workload | (figure) | 92.08 mW, of which 77.65 mW the register files as specified | sign-off of run p1250 (second pass) |
+| Standard cells (no taps or fill) | about 50,000 | 61,208 placed, 82,740 after repair, 84,855 at the end | run p1250 (second pass) |
+| SLVT share | at most 28% of cells | 3.9% (3,297 of 84,855 cells) | `make slvt_share`, run p1250 (second pass) |
 | Clock controller pulse widths | no runt, two capture pulses | pass | `make clock_bench` |
 | No control output unknown after reset | none | none | `make xcheck`, commit 4b24cac |
-| Idle standard-cell power | at most 15% of full load | 29.9% (6.73 of 22.52 mW at TT); not met | `make idle_ratio` on the final netlist and extracted wires of run p1250 (design review I11) |
+| Idle standard-cell power | at most 15% of full load | 28.8% (5.56 of 19.31 mW at TT); **not met** | `make idle_ratio` on the final netlist and extracted wires of run p1250, second pass (design review I11) |
 
 ## RTL freeze
 
@@ -67,26 +71,22 @@ change needs a reason from a report, a review or a failing test, recorded in run
 CAP_DEPTH is 8. The capture back-pressure threshold is CAP_DEPTH - 6 entries, which must be at least 2
 for the sustained workload, so 8 is the smallest depth that the emulator's response latency of two core
 cycles allows, and the one nearest to 50,000 instances. About 10,000 of the placed cells are inverters
-on the outputs of the scan-ready flops (ASAP7's DFFHQN and SDFH have only QN), and about 7,700 are hold
-buffers, most of them on the register files' input pins.
+on the outputs of the scan-ready flops (ASAP7's DFFHQN and SDFH have only QN), and in run p1250's first
+pass about 7,700 were hold buffers, most of them on the register files' input pins.
 
 ## Open items
 Each is a row of signoff/pending until it is met.
-- Setup (-18.7 ps) and hold (-5.0 ps) on the extracted wires, and 1,510 slew misses on the replay
-  slices' select nets: the estimates before routing did not show them, and a repair on the routed
-  database stopped in this OpenROAD (RSZ-0074, EST-0104). The next step is repair with slew and timing
-  margins before detailed routing.
-- The power grid: IR drop of 3.4% against 2%, and the M6.W.2 markers at the stacked vias from M5 to
-  M8. The grid needs M7 straps with connections layer by layer and a denser feed.
-- Clock pin slew of up to 72.9 ps at TT on 30 gated leaf nets; the project's report also reads up to
-  138 ps at TT at the register file clock pins. A trial of the tree stage with BUFx12 leaves, clustered gate pins, no dummy loads and
-  the register file clock buffers beside their pins brought sink slew and skew down in estimates.
-- 232 cells of the clock trees are LVT, not SLVT as planned: the tree builder's dummy loads and
-  inverters; a trial without dummy loads left every clock cell SLVT.
-- The scan ports have no port delays in func and capture since the chains were stitched.
-- The idle ratio misses 15% (design review I11): the ungated part of the clock trees, the ungated flops
-  and the clock controllers draw about 30% of the workload's standard-cell power. A tree of smaller
-  buffers would lower it to about 27.5%; meeting 15% needs the ungated banks gated as well.
+- The idle ratio misses 15% (design review I11): the ungated part of the clock trees, 940 ungated
+  flops (ring pointers, synchronizers, the slices' counters) and the clock controllers keep running
+  in the idle run. A tree of BUFx12 leaves without dummy loads lowered it from 29.9% to 28.8%;
+  the ungated flops alone would leave about 16%, so meeting 15% needs those banks gated as well, an
+  RTL change after the freeze.
+- The clk_core tree misses its insertion and skew limits at SS on the extracted wires by 11.7 ps
+  (361.7 ps in shift, 358.1 ps in func and capture) and 4.9 ps (84.9 ps); the latest register is a
+  synchronizer stage of the replay ring 2 write pointer on the ungated branch. The tree stage's
+  estimate read 344.8 and 70.5 ps. The next tree needs its insertion target about 15 ps lower.
+- The ECO stage mends setup only by swapping cells to their SLVT twins, which keeps every wire. An
+  ECO that adds cells and routes again held at 454 router markers on this block (runs/runs.rst).
 - The clock trunk is routed at double spacing and the default width, on the layers that the router
   picks, not on M6 and M7 at double width (design review I12).
 - A host reset can let the core reader see a moving write pointer for a few cycles (design review I6);
