@@ -428,9 +428,13 @@ Implementation
      - The clk_core tree grows between the tree stage and the extracted
        wires. On run p1250's second pass the stage's estimate read 344.8 ps
        of insertion and 70.5 ps of skew at SS; the extracted wires read
-       358.1 ps (361.7 ps in shift) and 84.9 ps, against 350 and 80. The
-       latest register is a synchronizer stage of the replay ring 2 write
-       pointer, on the ungated branch.
+       358.1 ps (361.7 ps in shift) and 84.9 ps, against 350 and 80. On the
+       same run from a clean checkout of commit a75a923 the estimate read
+       341.6 ps and 70.5 ps in func mode, and the extracted wires 366.2 ps (369.9 ps in
+       shift) and 91.6 ps at SS, and 80.7 ps of skew at TT. The latest
+       register is a synchronizer stage of the replay ring 2 write pointer,
+       on the ungated branch. The estimate from the global routes read
+       373.3 ps and 99.2 ps on that run.
      - serious
      - Open. The tree stage needs an insertion target about 15 ps under the
        limit, or the ungated branch's leaves nearer the controller.

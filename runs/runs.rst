@@ -139,6 +139,36 @@ area without taps and fill.
      - 0 after 32 passes (78 min)
      - 84,855 placed
      - 12,724.1
+   * - p1250 from a clean checkout, repair
+     - a75a923
+     - repair in func, capture and shift
+     - +40.1 / +37.4
+     - 0
+     - +35.8 SS, +10.1 FF; shift +18.7 FF
+     - not run
+     - not run
+     - 82,740
+     - 12,474.1
+   * - p1250 from a clean checkout, global route
+     - a75a923
+     - global route, slew and timing repair
+     - +31.9 / +26.8
+     - 0
+     - +41.3 SS, +20.0 FF; shift +2.8 FF
+     - 0
+     - first pass 39,324
+     - not recorded
+     - not recorded
+   * - p1250 from a clean checkout, detailed route and ECO
+     - a75a923
+     - detailed route, SLVT swap ECO, final, sign-off
+     - +11.4 / +11.8 (extracted; +0.8 / +11.8 before the ECO)
+     - 0
+     - +4.6 FF
+     - 0
+     - 0 after 33 passes (100 min)
+     - 84,864 placed
+     - 12,724.3
 
 Run p1250: first full-size placement
 ====================================
@@ -409,3 +439,48 @@ both pass. Of the 12 own checks and failure tests, 10 pass and 2 are open with t
    idle ratio 28.8% (5.56 of 19.31 mW of standard-cell power at TT) against 15%
    clock trees (project's report, extracted wires): 24 of 27 cases met; clk_core at SS
    358.1 ps of insertion (361.7 ps in shift) against 350, and 84.9 ps of skew against 80
+
+Run p1250 from a clean checkout: make signoff in one piece
+-----------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of commit a75a923 with an empty build folder, on 8 threads
+beside other work on the same machine. It built every stage from the RTL (synthesis, floorplan,
+placement, scan stitching, the tree, repair, global and detailed routing, the ECO, the final
+database, the GDS and the views) and then ran ``signoff run`` in full beside the project's own
+checks, in 207 minutes: 168 to the views, of which the detailed route took 100 (30.8 GB at its
+peak), and 39 for the sign-off and the own checks. Stage reports in runs/stages_p1250_clean.txt.
+
+The synthesized netlist and the placed, stitched and tree stage databases are byte for byte those
+of the second pass. The repaired database differs in its bytes but not in its slack figures, and
+from global routing on the figures move by a few ps. The ECO swapped 18 cells to SLVT (110 in the
+second pass).
+
+``signoff run`` gave SIGNOFF PASS: 28 checks passed in all three modes at SS, TT and FF, and none
+is open. The record check compared 21 figures with runs/signoff.csv and all lie within its bounds,
+so the file was not renewed. The lock check did not apply in the clone's folder, which has no lock
+beside it; ``signoff lock`` in the project's folder gave LOCK PASS. Excerpt in
+runs/signoff_p1250.txt.
+
+::
+
+   placed cells 84,864, cell area 12,724 um2, utilization 64.9%
+   wire 576,430 um, 907,558 vias, router markers 0, DRC 0 (52,189 markers of the kit's stock rules)
+   setup +11.8 ps (SS, func and capture), hold +4.6 ps (FF)
+   clock slew 52.2 ps, clock latency 401 ps (largest mean arrival, shift mode at SS)
+   IR drop 1.22% (8.54 mV)
+   power 92.09 mW (macros 77.65 mW by the specification's 1.5 mW each)
+   mutants 29 of 30, in control logic 17 of 20 (one more proved equivalent); coverage 100% of
+   lines and branches
+
+Of the project's 12 own checks and failure tests, 10 pass and 2 stay open with their pending rows:
+
+::
+
+   idle ratio 28.8% (5.57 of 19.33 mW of standard-cell power at TT) against 15%
+   clock trees (project's report, extracted wires): 21 of 27 cases met; clk_core at SS
+   366.2 ps of insertion (369.9 ps in shift) against 350 and 91.6 ps of skew against 80,
+   and 80.7 ps of skew at TT (runs/clock_tree_final_p1250.txt)
+
+The tree stage's estimate of the same tree read 341.6 ps and 70.5 ps at SS in func mode, and the
+estimate from the global routes 373.3 ps and 99.2 ps: the extracted wires lie between the two
+(design review I13).

@@ -10,9 +10,9 @@ files, and an APB slave on pclk holds limits, enables, start counts and event co
 SystemVerilog, implemented in ASAP7 with the project's own Yosys and OpenROAD Tcl flow, as one flat
 level named `erb`.
 
-![Final layout of erb, run p1250 on the frozen RTL](runs/final_p1250.png)
+![Final layout of erb, run p1250 on the frozen RTL from a clean checkout](runs/final_p1250.png)
 
-Final database of run p1250, second pass, on the frozen RTL (commit 4b24cac, flow 187e25a), cells and fill: twelve
+Final database of run p1250 on the frozen RTL, built by `make signoff` from a clean checkout of commit a75a923, cells and fill: twelve
 macros in one row across the middle, ingress and drain to the north, the four domain slices and the
 merge to the south. The placed database of the earlier run is in [runs/place_p1250.png](runs/place_p1250.png).
 
@@ -24,42 +24,43 @@ and detailed routing, the ECO stage, the final database, the GDS and the hand-of
 `make signoff` runs the sign-off command in all three modes at SS, TT and FF beside the project's own
 checks.
 
-Run p1250 of the frozen RTL with the flow of commit 187e25a (the second full pass, run record in
-[runs/runs.rst](runs/runs.rst)) gives, from `signoff run` in full with signoff/pending as committed
-here: **SIGNOFF PASS**, 28 checks passed in all three modes at SS, TT and FF, among them slack,
-electrical, clocks, ir, drc, routing and LVS, and none open. The block is still **not done**:
-two of the project's own checks miss their limits, each with its row in
-[signoff/pending](signoff/pending): the idle ratio (28.8% against 15%) and the clock trees'
-insertion delay and skew on clk_core at SS (358.1 ps against 350, 84.9 ps against 80). The main
-figures are recorded in [runs/signoff.csv](runs/signoff.csv), the sign-off excerpt in
+`make signoff` in a fresh clone of commit a75a923 with an empty build folder (run p1250 of the
+frozen RTL, 207 minutes on 8 threads, run record in [runs/runs.rst](runs/runs.rst)) built every
+stage from the RTL to the GDS and the views and ran the sign-off command in full: **SIGNOFF PASS**,
+28 checks passed in all three modes at SS, TT and FF, among them slack, electrical, clocks, ir,
+drc, routing, LVS and record, and none open. The block is still **not done**: two of the
+project's own checks miss their limits, each with its row in [signoff/pending](signoff/pending):
+the idle ratio (28.8% against 15%) and the clock trees' insertion delay and skew on clk_core
+(366.2 ps against 350 and 91.6 ps against 80 at SS, 80.7 ps of skew at TT). The main figures are
+recorded in [runs/signoff.csv](runs/signoff.csv), the sign-off excerpt in
 [runs/signoff_p1250.txt](runs/signoff_p1250.txt).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Ingest throughput | 2.0 records per host cycle | 2.000 | sign-off bench, run p1250 (second pass) |
-| Capture throughput | 2.0 responses per core cycle | 2.000 | sign-off bench, run p1250 (second pass) |
-| Bench, gate-level runs, equivalence, RTL match, crossings, structure, routing, LVS, power | pass | pass | sign-off of run p1250 (second pass) |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off of run p1250 (second pass) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 18 of 20 (90%) | sign-off of run p1250 (second pass) |
+| Ingest throughput | 2.0 records per host cycle | 2.000 | sign-off bench, run p1250 (clean checkout) |
+| Capture throughput | 2.0 responses per core cycle | 2.000 | sign-off bench, run p1250 (clean checkout) |
+| Bench, gate-level runs, equivalence, RTL match, crossings, structure, routing, LVS, power | pass | pass | sign-off of run p1250 (clean checkout) |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off of run p1250 (clean checkout) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%, one more proved equivalent) | sign-off of run p1250 (clean checkout) |
 | Placed setup at SS, clk_core / clk_host (func and capture) | no worse than -62 / -50 ps | +46.3 / +1.5 ps | run p1250 on commit 4b24cac |
 | Starting utilization after the scan swap | 53% at 1.4 to 1 | 52.9%, core 186.894 x 133.650 um | run p1250 on commit 4b24cac |
-| Scan chains | at most 32, one domain each, balanced | 32: 24 x 462..463, 6 x 730..731, 2 x 230; shift simulation passes on the final database | run p1250 (second pass), `make scan_check_final scan_sim_final` |
-| Global route overflow | 0 | 0 | run p1250 (second pass), global route |
-| Detailed route markers | 0 | 0 (sign-off routing check passes) | run p1250 (second pass), 32 passes in 78 min |
-| Setup slack, all modes and corners | 0 ps | +21.8 ps (SS, func and capture) | sign-off of run p1250 (second pass) |
-| Hold slack, all modes and corners | 0 ps | +5.8 ps (FF) | sign-off of run p1250 (second pass) |
-| Slew, capacitance, fanout | Liberty's limits | no miss | sign-off of run p1250 (second pass) |
-| Clock pin slew at TT | 60 ps (kit) | 46.2 ps | sign-off of run p1250 (second pass) |
-| Insertion delay, worst over modes and corners, clk_core / clk_host / pclk | 350 ps | 361.7 / 331.1 / 224.9 ps (SS); **missed** on clk_core | `make clock_report_final`, run p1250 (second pass), extracted wires |
-| Skew, worst over modes and corners, clk_core / clk_host / pclk | 80 ps | 84.9 / 68.7 / 42.9 ps (SS); **missed** on clk_core; 24 of 27 cases met | `make clock_report_final`, run p1250 (second pass), extracted wires |
-| Static IR drop | 2% per rail | 1.22% | sign-off of run p1250 (second pass) |
-| DRC (kit deck) | none | none | sign-off of run p1250 (second pass) |
-| Power at the workload | (figure) | 92.08 mW, of which 77.65 mW the register files as specified | sign-off of run p1250 (second pass) |
-| Standard cells (no taps or fill) | about 50,000 | 61,208 placed, 82,740 after repair, 84,855 at the end | run p1250 (second pass) |
-| SLVT share | at most 28% of cells | 3.9% (3,297 of 84,855 cells) | `make slvt_share`, run p1250 (second pass) |
+| Scan chains | at most 32, one domain each, balanced | 32: 24 x 462..463, 6 x 730..731, 2 x 230; shift simulation passes on the final database | run p1250 (clean checkout), `make scan_check_final scan_sim_final` |
+| Global route overflow | 0 | 0 | run p1250 (clean checkout), global route |
+| Detailed route markers | 0 | 0 (sign-off routing check passes) | run p1250 (clean checkout), 33 passes in 100 min |
+| Setup slack, all modes and corners | 0 ps | +11.8 ps (SS, func and capture) | sign-off of run p1250 (clean checkout) |
+| Hold slack, all modes and corners | 0 ps | +4.6 ps (FF) | sign-off of run p1250 (clean checkout) |
+| Slew, capacitance, fanout | Liberty's limits | no miss | sign-off of run p1250 (clean checkout) |
+| Clock pin slew at TT | 60 ps (kit) | 52.2 ps | sign-off of run p1250 (clean checkout) |
+| Insertion delay, worst over modes and corners, clk_core / clk_host / pclk | 350 ps | 369.9 / 337.4 / 228.1 ps (SS); **missed** on clk_core | `make clock_report_final`, run p1250 (clean checkout), extracted wires |
+| Skew, worst over modes and corners, clk_core / clk_host / pclk | 80 ps | 91.6 / 71.5 / 42.5 ps (SS); **missed** on clk_core at SS and TT; 21 of 27 cases met | `make clock_report_final`, run p1250 (clean checkout), extracted wires |
+| Static IR drop | 2% per rail | 1.22% | sign-off of run p1250 (clean checkout) |
+| DRC (kit deck) | none | none | sign-off of run p1250 (clean checkout) |
+| Power at the workload | (figure) | 92.09 mW, of which 77.65 mW the register files as specified | sign-off of run p1250 (clean checkout) |
+| Standard cells (no taps or fill) | about 50,000 | 61,208 placed, 82,740 after repair, 84,864 at the end | run p1250 (clean checkout) |
+| SLVT share | at most 28% of cells | 3.8% (3,224 of 84,864 cells) | `make slvt_share`, run p1250 (clean checkout) |
 | Clock controller pulse widths | no runt, two capture pulses | pass | `make clock_bench` |
 | No control output unknown after reset | none | none | `make xcheck`, commit 4b24cac |
-| Idle standard-cell power | at most 15% of full load | 28.8% (5.56 of 19.31 mW at TT); **not met** | `make idle_ratio` on the final netlist and extracted wires of run p1250, second pass (design review I11) |
+| Idle standard-cell power | at most 15% of full load | 28.8% (5.57 of 19.33 mW at TT); **not met** | `make idle_ratio` on the final netlist and extracted wires of run p1250 from a clean checkout (design review I11) |
 
 ## RTL freeze
 
@@ -81,10 +82,12 @@ Each is a row of signoff/pending until it is met.
   in the idle run. A tree of BUFx12 leaves without dummy loads lowered it from 29.9% to 28.8%;
   the ungated flops alone would leave about 16%, so meeting 15% needs those banks gated as well, an
   RTL change after the freeze.
-- The clk_core tree misses its insertion and skew limits at SS on the extracted wires by 11.7 ps
-  (361.7 ps in shift, 358.1 ps in func and capture) and 4.9 ps (84.9 ps); the latest register is a
-  synchronizer stage of the replay ring 2 write pointer on the ungated branch. The tree stage's
-  estimate read 344.8 and 70.5 ps. The next tree needs its insertion target about 15 ps lower.
+- The clk_core tree misses its insertion and skew limits on the extracted wires of the clean run:
+  at SS by 19.9 ps (369.9 ps in shift, 366.2 ps in func and capture) and 11.6 ps (91.6 ps), and at
+  TT by 0.7 ps of skew (80.7 ps). The latest register is a synchronizer stage of the replay ring 2
+  write pointer on the ungated branch. The tree stage's estimate read 341.6 and 70.5 ps, and the
+  estimate from the global routes 373.3 and 99.2 ps; the extracted wires lie between the two, so the
+  next tree needs its insertion target about 25 ps under the limit (design review I13).
 - The ECO stage mends setup only by swapping cells to their SLVT twins, which keeps every wire. An
   ECO that adds cells and routes again held at 454 router markers on this block (runs/runs.rst).
 - The clock trunk is routed at double spacing and the default width, on the layers that the router
