@@ -217,6 +217,12 @@ signoff: final views
 	cat $(SIGNOFF_OUT)_own/run.log; \
 	exit $$(( own || verdict ))
 
+# Release: the full sign-off with its own checks, then the release bars, under which nothing may be open
+RELEASE_OUT ?= build/signoff/release
+.PHONY: release
+release: signoff
+	signoff run $(SIGNOFF_CONFIG) -j 6 --release --out $(RELEASE_OUT)
+
 # Placed timing in every mode at SS
 timing: $(BUILD)/reports/timing_func.txt $(BUILD)/reports/timing_capture.txt $(BUILD)/reports/timing_shift.txt
 
