@@ -9,9 +9,9 @@ resets to it, constrain its ports, test it and supply it. What you see at the
 ports and registers is specified in the Horsforth-ERB interface specification,
 and the structure behind them in the Horsforth-ERB specification.
 
-Every figure below names the run that made it. Run p1250 is the build of the
-final database by ``make signoff`` from a clean checkout of commit a75a923,
-whose RTL is that of commit 4b24cac.
+Every figure below names the run that made it. Run p1250 of commit 523b1a9
+is the build by ``make signoff`` from a clean checkout of commit 523b1a9,
+whose RTL is that of commit 74a1f7b.
 
 Hand-off views
 ==============
@@ -63,8 +63,7 @@ Outline and pins
 The block is a rectangle with its pins on three edges. The abstract blocks every
 layer from M1 to M9 over the block, so you route no signal across it and reach
 its supplies only through its M9 pins. Each layer's obstruction covers the whole
-outline, the strip along the east edge where the block has no shapes included
-(from commit 02b85b3; the abstract of run p1250 left 0.774 um of it open).
+outline, the strip along the east edge where the block has no shapes included.
 
 .. list-table::
    :header-rows: 1
@@ -75,21 +74,21 @@ outline, the strip along the east edge where the block has no shapes included
      - Run
    * - Die
      - 191.214 x 137.970 um, 26,381.8 um2
-     - p1250
+     - p1250 of 523b1a9
    * - Core, inside a margin of 2.16 um on every side
      - 186.894 x 133.650 um
-     - p1250
+     - p1250 of 523b1a9
    * - Signal pins
      - 1,292
-     - p1250
+     - p1250 of 523b1a9
    * - Supply pins on M9
      - 34 VDD and 35 VSS
-     - p1250
+     - p1250 of 523b1a9
 
 The host streams sit on the north edge, the emulator ports and ticks on the
 south edge, and the APB, clock, reset and test pins on the west edge. The east
-edge has no pins. The positions below are from the
-abstract of run p1250, measured from the block's lower left corner.
+edge has no pins. The positions below are pin centres in the abstract of run
+p1250 of commit 523b1a9, measured from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -102,11 +101,11 @@ abstract of run p1250, measured from the block's lower left corner.
    * - North
      - Slot 0 of ``host_in_tdata`` and ``host_in_tkeep``, ``host_in_tvalid``,
        ``host_in_tready``
-     - 2.6 to 63.7
+     - 2.2 to 63.7
      - M5, M7
    * - North
      - ``host_out_*``
-     - 80.8 to 127.5
+     - 63.8 to 127.5
      - M5, M7
    * - North
      - Slot 1 of ``host_in_tdata`` and ``host_in_tkeep``
@@ -114,41 +113,42 @@ abstract of run p1250, measured from the block's lower left corner.
      - M5, M7
    * - North
      - ``host_in_free``, split between the west and the east part
-     - 54.1 to 165.6
+     - 55.3 to 63.5 and 149.7 to 155.3
      - M5, M7
    * - South
      - Domain 0: ``emu_out_data[63:0]``, ``emu_in_data[63:0]``, bit 0 of
        ``emu_out_valid``, ``emu_in_valid`` and ``emu_tick``
-     - 4.7 to 47.8
+     - 4.1 to 47.8
      - M5, M7
    * - South
      - Domain 1, in the same way
      - 47.9 to 95.6
      - M5, M7
    * - South
-     - Domain 2, in the same way, and ``emu_stall`` at 106.4
+     - Domain 2, in the same way, and ``emu_stall`` at 126.8
      - 95.7 to 143.4
      - M5, M7
    * - South
      - Domain 3, in the same way
-     - 143.5 to 189.7
+     - 143.5 to 189.3
      - M5, M7
    * - West
      - APB
-     - 8.0 to 43.2
+     - 9.5 to 36.5
      - M4, M6
    * - West
-     - ``pclk``, ``clk_core``, ``scan_clk``, ``clk_host``
-     - 45.8, 47.4, 48.5, 49.1
+     - ``scan_clk``, ``pclk``, ``clk_core``, ``clk_host``
+     - 120.1, 120.7, 122.3, 122.7
      - M6
    * - West
-     - ``rst_apb_n``, ``rst_core_n``, ``test_mode``, ``rst_host_n``
-     - 28.3, 60.3, 60.3, 60.8
-     - M4
+     - ``rst_apb_n``, ``rst_host_n`` and ``rst_core_n`` on M6,
+       ``test_mode`` on M4
+     - 25.4, 96.2, 98.5, 117.9
+     - M4, M6
    * - West
      - ``scan_in`` and ``scan_out``, each beside the ends of its chain,
-       and ``scan_en`` at 134.2
-     - 3.1 to 134.6
+       and ``scan_en`` at 134.7
+     - 3.7 to 134.1
      - M4
 
 .. list-table::
@@ -161,24 +161,26 @@ abstract of run p1250, measured from the block's lower left corner.
      - Second layer
    * - North
      - 612
-     - M5, 432
-     - M7, 180
+     - M5, 394
+     - M7, 218
    * - South
      - 525
-     - M5, 460
-     - M7, 65
+     - M5, 442
+     - M7, 83
    * - West
      - 155
-     - M4, 110
-     - M6, 45
+     - M4, 119
+     - M6, 36
 
-These counts are from the abstract of run p1250.
+These counts are from the abstract of run p1250 of commit 523b1a9.
 
 Placing the second copy
 -----------------------
 
 Every pin of the block lies on a routing track of its layer, with the kit's
-track pattern counted from the block's lower left corner.
+track pattern counted from the block's lower left corner. The abstract of run
+p1250 of commit 523b1a9 puts all 1,292 signal pins on track, and the figures
+below follow from their coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +222,8 @@ axis maps a pin at x to 191.214 − x. The M5 pins then land on chip tracks only
 if the origin lies 0.042 um above a multiple of 0.048, and the M7 pins only if
 it lies 0.050 um above a multiple of 0.064. The two conditions differ by 0.008
 um modulo 0.016 um, so no origin puts both layers on track. The pins of at
-least one layer stay off their tracks, by 0.008 um when the other layer is on
-track. The difference comes from the track offsets, 0.012 um on a 0.048 um
+least one layer stay off their tracks, by 0.008 um or more when the other layer
+is on track. The difference comes from the track offsets, 0.012 um on a 0.048 um
 pitch and 0.016 um on a 0.064 um pitch, and not from the die size, so no other
 outline would remove it. A mirror about the horizontal axis does the same to
 the west pins on M4 and M6.
@@ -239,23 +241,23 @@ the west pins on M4 and M6.
      - on track
      - Use it, with the origin on a multiple of 0.192 um.
    * - MY
-     - M5 or M7 off by 0.008 um
+     - M5 or M7 off by 0.008 um or more
      - on track
      - Do not use it.
    * - MX
      - on track
-     - M4 or M6 off by 0.008 um
+     - M4 or M6 off by 0.008 um or more
      - Do not use it. It also turns the host pins to the south.
    * - R180
-     - M5 or M7 off by 0.008 um
-     - M4 or M6 off by 0.008 um
+     - M5 or M7 off by 0.008 um or more
+     - M4 or M6 off by 0.008 um or more
      - Do not use it.
    * - R90, R270
      - on the wrong edge for their layer
      - on the wrong edge for their layer
      - Do not use it. Each pin would lie across the direction of its layer.
 
-In R0 the block's VSS stripes on M9 lie at x = 3.36 + 5.4k um (k = 0 to 34)
+In R0 the block's VSS stripes on M9 start at x = 3.36 + 5.4k um (k = 0 to 34)
 and its VDD stripes at x = 6.06 + 5.4k um (k = 0 to 33), each 1.6 um wide, so
 your M9 grid over the block must follow the same pitch and offsets.
 
@@ -308,7 +310,7 @@ All port budgets count from the mean arrival of each clock at the block's
 registers. Balance your tree so that the clock at each copy's clock pin leads
 the clock at your own flops on that interface by this mean arrival. The figures
 are in ps, in func mode, from the clock pin, with the block's derates, on the
-final database of run p1250 and its extracted wires.
+final database of run p1250 of commit 523b1a9 and its extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -319,17 +321,17 @@ final database of run p1250 and its extracted wires.
      - TT
      - FF
    * - clk_core
-     - 393.6
-     - 301.1
-     - 251.3
+     - 395.0
+     - 301.5
+     - 251.7
    * - clk_host
-     - 398.3
-     - 305.7
-     - 256.7
+     - 382.1
+     - 291.3
+     - 242.8
    * - pclk
-     - 297.5
-     - 234.8
-     - 201.9
+     - 324.0
+     - 256.5
+     - 219.8
 
 The next table gives the spread behind these means. The route from the pin to
 the controller input lies outside the specification's budget of 350 ps
@@ -347,67 +349,68 @@ insertion delay and 80 ps skew, which counts from the controller input.
      - Pin to the latest register
    * - clk_core
      - SS
-     - 104.2
-     - 274.6 to 366.2
+     - 122.5
+     - 266.6 to 338.2
+     - 71.6
+     - 460.6
+   * - clk_core
+     - TT
+     - 92.6
+     - 203.5 to 263.1
+     - 59.5
+     - 355.6
+   * - clk_core
+     - FF
+     - 76.9
+     - 169.7 to 223.4
+     - 53.7
+     - 300.3
+   * - clk_host
+     - SS
+     - 121.4
+     - 251.7 to 320.0
+     - 68.3
+     - 441.5
+   * - clk_host
+     - TT
      - 91.6
-     - 470.4
-   * - clk_core
-     - TT
-     - 77.1
-     - 210.8 to 291.5
-     - 80.7
-     - 368.6
-   * - clk_core
-     - FF
-     - 62.6
-     - 176.4 to 251.7
-     - 75.3
-     - 314.3
-   * - clk_host
-     - SS
-     - 129.8
-     - 262.7 to 334.2
-     - 71.5
-     - 464.0
-   * - clk_host
-     - TT
-     - 99.1
-     - 204.0 to 260.3
-     - 56.4
-     - 359.4
+     - 194.5 to 245.8
+     - 51.4
+     - 337.4
    * - clk_host
      - FF
-     - 83.3
-     - 169.6 to 220.8
-     - 51.2
-     - 304.1
+     - 76.0
+     - 163.8 to 205.9
+     - 42.2
+     - 282.0
    * - pclk
      - SS
-     - 120.6
-     - 182.1 to 224.6
-     - 42.5
-     - 345.2
+     - 140.5
+     - 182.5 to 227.2
+     - 44.7
+     - 367.7
    * - pclk
      - TT
-     - 93.1
-     - 144.0 to 184.5
-     - 40.5
-     - 277.6
+     - 112.2
+     - 142.5 to 181.5
+     - 39.0
+     - 293.7
    * - pclk
      - FF
-     - 79.0
-     - 123.5 to 163.8
-     - 40.3
-     - 242.8
+     - 97.0
+     - 120.4 to 156.5
+     - 36.1
+     - 253.4
 
-The clk_core tree of run p1250 misses the specification's limits at SS (366.2
-ps against 350 ps, and 91.6 ps of skew against 80 ps) and its skew limit at TT
-(80.7 ps). The latest register is a synchronizer stage of the replay ring 2
-write pointer.
+Every tree of run p1250 of commit 523b1a9 meets the specification's limits in
+all three modes at every corner. The largest figures are those of clk_core at
+SS, 338.2 ps in func and 342.6 ps in shift, where scan_clk enters at the
+controller's scan leg, with 71.6 ps of skew. The latest clk_core register is a
+read address bit of replay ring 2.
 
 The timing models carry the clock insertion delay as the minimum and maximum
 clock tree path of each clock pin. When your tools read the block through these
-models, they see the figures below, in ps, from run p1250.
+models, they see the figures below, in ps, from run p1250 of commit 523b1a9.
 
 .. list-table::
    :header-rows: 1
@@ -418,17 +421,17 @@ models, they see the figures below, in ps, from run p1250.
      - TT
      - FF
    * - clk_core
-     - 85.4 and 406.5
-     - 70.7 and 326.2
-     - 62.4 and 282.9
+     - 102.1 and 398.4
+     - 83.5 and 314.9
+     - 72.5 and 270.1
    * - clk_host
-     - 108.0 and 397.8
-     - 90.2 and 316.3
-     - 79.8 and 272.3
+     - 101.1 and 379.6
+     - 82.2 and 297.2
+     - 71.2 and 252.4
    * - pclk
-     - 96.8 and 291.7
-     - 80.8 and 242.6
-     - 71.8 and 216.7
+     - 271.8 and 323.4
+     - 219.2 and 263.0
+     - 182.4 and 230.0
 
 Neither figure is the mean arrival, and the maximum stays below the latest
 register of the table before. Give your tree tool the mean arrival as the
@@ -465,14 +468,45 @@ Cells and nets are derated by 5% early and late at every corner. The register
 files are derated by 10% on their cell delays, because they have a typical view
 only.
 
-The timing models do not carry these derates, since the model writer leaves
-them out, and they hold only the late clock-to-output arc, which your hold
-checks then use as well. So a top timed on the models sees more slack at the
-block's ports than flat timing does. On the views of run p1250 the models read
-up to 44.8 ps more setup slack and 29.8 ps more hold slack at SS, and 25.1 and
-18.0 ps at FF (``make abstract_check``). When you time on the models, keep
-50 ps of setup and 35 ps of hold in hand at every path into or out of the block,
-or time the two copies flat from their netlist and parasitics.
+Each timing model is written in a session of its own for its corner, from the
+func constraints without their ``set_driving_cell``. The model writer,
+``write_timing_model``, leaves the derates out, and each model holds only the
+late clock-to-output arc, which your hold checks then use as well. So a top
+timed on the models sees more slack at the block's ports than flat timing does.
+``make abstract_check`` times a top of two copies both ways. The table gives
+the largest difference over the top's port registers on the views of run p1250
+of commit 523b1a9, in ps. A positive difference is slack that the models show
+and flat timing does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Corner
+     - Check
+     - Paths into the block
+     - Paths out of the block
+   * - SS
+     - setup
+     - 49.66
+     - −5.60
+   * - SS
+     - hold
+     - 27.90
+     - 29.33
+   * - FF
+     - setup
+     - 26.50
+     - −8.19
+   * - FF
+     - hold
+     - 17.74
+     - 15.72
+
+When you time on the models, keep 50 ps of setup and 35 ps of hold in hand at
+every path into or out of the block, or time the two copies flat from their
+netlist and parasitics. The setup difference at SS lies only 0.34 ps inside
+that margin.
 
 Port budgets
 ============
@@ -698,12 +732,13 @@ normal operation.
 
 In shift each controller passes scan_clk, and the root gates (test enable
 ``test_mode``) and the bank gates (test enable ``scan_en``) are transparent, so
-scan_clk reaches every scan flop. At SS in run p1250 it arrives 302.6 ps to
-488.1 ps after the ``scan_clk`` pin. In capture each controller passes two
-pulses of its own functional clock at the functional rate, so your PLL, host
-link PHY and APB clock must run. Each controller starts its pulses from its own
-synchronizer after scan_en falls, so the pulses of the three domains are not
-aligned with each other, and ATPG must mask every capture across two domains.
+scan_clk reaches every scan flop. At SS in run p1250 of commit 523b1a9 it
+arrives 321.5 ps to 480.2 ps after the ``scan_clk`` pin. In capture each
+controller passes two pulses of its own functional clock at the functional
+rate, so your PLL, host link PHY and APB clock must run. Each controller starts
+its pulses from its own synchronizer after scan_en falls, so the pulses of the
+three domains are not aligned with each other, and ATPG must mask every capture
+across two domains.
 
 The tester must keep the rules of the interface specification, section Test
 modes.
@@ -737,7 +772,7 @@ scan flops are SDFH cells, whose only output is inverted, so a chain of odd
 length delivers its input inverted at ``scan_out``. The clock controllers' own
 flops are in no chain, and neither are the twelve register files, so ATPG must
 treat the register files' read data as unknown. The table is from the chain
-check on the final database of run p1250.
+check on the final database of run p1250 of commit 523b1a9.
 
 .. list-table::
    :header-rows: 1
@@ -776,8 +811,8 @@ Chain  Domain    Length  At scan_out
 8      clk_core  462     true
 9      clk_core  462     true
 10     clk_core  462     true
-11     pclk      230     true
-12     clk_core  463     inverted
+11     clk_core  463     inverted
+12     pclk      230     true
 13     clk_core  462     true
 14     clk_core  462     true
 15     clk_core  462     true
@@ -785,9 +820,9 @@ Chain  Domain    Length  At scan_out
 17     clk_core  462     true
 18     clk_core  462     true
 19     clk_core  462     true
-20     clk_core  463     inverted
+20     pclk      230     true
 21     clk_host  730     true
-22     pclk      230     true
+22     clk_core  463     inverted
 23     clk_core  462     true
 24     clk_core  462     true
 25     clk_core  462     true
@@ -809,8 +844,9 @@ partition. Each chain starts at the pin ``scan_in[k]``, lists its flops in shift
 order, each entered at SI and left at QN, and stops at the pin ``scan_out[k]``.
 Later stages only add buffers between the flops of a chain and swap some scan
 flops for their SLVT twins under the same names, so the order holds for the
-final netlist. In run p1250 the chain check on the final database found the
-same first flop, last flop and length in every chain as the stitch step.
+final netlist. In run p1250 of commit 523b1a9 the chain check on the final
+database found the same first flop, last flop and length in every chain as the
+stitch step.
 
 Power
 =====
@@ -861,8 +897,8 @@ stripe. The block's own grid runs as follows.
 
 Each strap layer connects only to the next. Signals use M1 to M7 only.
 
-The figures below are from the sign-off of run p1250 at TT (0.70 V), with
-the activity of the testbench's sustained workload run.
+The figures below are from the sign-off of run p1250 of commit 523b1a9 at TT
+(0.70 V), with the activity of the testbench's sustained workload run.
 
 .. list-table::
    :header-rows: 1
@@ -872,27 +908,30 @@ the activity of the testbench's sustained workload run.
      - Value
      - Run
    * - Power at the workload, in all
-     - 92.09 mW
-     - p1250
+     - 62.73 mW
+     - p1250 of 523b1a9
    * - Of which the twelve register files
-     - 77.65 mW, 6.47 mW each
-     - p1250
+     - 49.18 mW, 2.95 to 4.71 mW each
+     - p1250 of 523b1a9
    * - Of which the standard cells
-     - 14.45 mW
-     - p1250
+     - 13.55 mW
+     - p1250 of 523b1a9
    * - Static IR drop, VDD
-     - 1.13%, 7.91 mV
-     - p1250
+     - 0.81%, 5.68 mV
+     - p1250 of 523b1a9
    * - Static IR drop, VSS
-     - 1.22%, 8.54 mV
-     - p1250
+     - 0.90%, 6.29 mV
+     - p1250 of 523b1a9
 
-Each register file draws 4.97 mW from its typical Liberty view at the
-workload's activity, and the analysis adds the specification's 1.5 mW to it, so
-the IR drop assumes 6.47 mW for each register file. The analysis holds every M9
-pin at its ideal supply. The drops of your grid and the block's add, so to stay
-within the specification's 2% per rail, your grid may drop at most 0.87%
-(6.1 mV) on VDD and 0.78% (5.5 mV) on VSS at the block's M9 pins.
+The specification's 1.5 mW per register file is not the register files' own
+figure. Their typical Liberty view gives each file 1.45 to 3.21 mW at the
+workload's activity (31.18 mW for the twelve), and the analysis adds the
+specification's 1.5 mW to each file's figure rather than using it in its place.
+So the power in all and the IR drop assume 2.95 to 4.71 mW for each register
+file, 4.10 mW on average and 49.18 mW for the twelve. The analysis holds every
+M9 pin at its ideal supply. The drops of your grid and the block's add, so to
+stay within the specification's 2% per rail, your grid may drop at most 1.19%
+(8.3 mV) on VDD and 1.10% (7.7 mV) on VSS at the block's M9 pins.
 
 Idle power
 ----------
@@ -902,7 +941,8 @@ standard-cell power be at most 15% of that at full load. The ratio is measured
 with ``make idle_ratio`` from two testbench runs on the final netlist, which
 are traced in a gate-level simulation without cell delays and then evaluated on
 the extracted wires at TT. The register files are left out of both sides of the
-ratio.
+ratio. ``make signoff`` runs it among its own checks on the final database, and
+that figure is the block's delivered idle ratio.
 
 .. list-table::
    :header-rows: 1
@@ -940,22 +980,31 @@ ratio.
      - Value
      - Run
    * - Standard-cell power, idle
-     - 5.57 mW
-     - p1250
+     - 2.86 mW
+     - p1250 of 523b1a9
    * - Standard-cell power, workload
-     - 19.33 mW
-     - p1250
+     - 19.36 mW
+     - p1250 of 523b1a9
    * - Idle ratio
-     - 28.8%, against 15%, not met
-     - p1250
+     - 14.78%, against 15%, met
+     - p1250 of 523b1a9
    * - Register files, idle and workload
-     - 59.65 mW and 59.72 mW
-     - p1250
+     - 1.55 mW and 46.55 mW
+     - p1250 of 523b1a9
 
-The sign-off's standard-cell figure of 14.45 mW at the workload comes from a
-different window of activity, 7,646.4 ns long, than the ratio's 19.33 mW. For
-your standby budget, count the idle standard-cell power and the register files'
-idle power, which their view gives at almost the full-load figure.
+Most of the idle power is in the clock buffers that still toggle with every
+bank gate closed: 1.30 mW of switching and internal power, of which 0.65 mW in
+BUFx12 cells. The flops take 0.48 mW, the hold buffers 0.32 mW, the port
+buffers 0.24 mW and the clock gates 0.16 mW, and leakage adds 0.34 mW
+(``make idle_breakdown`` on the same idle run).
+
+The sign-off's figures at the workload, 13.55 mW for the standard cells and
+31.18 mW for the register files before the added 1.5 mW each, come from a
+different window of activity, 7,646.4 ns long, than the ratio's 19.36 mW and
+46.55 mW. For your standby budget, count the idle standard-cell power, 2.86 mW,
+and the register files' idle power, 1.55 mW from their typical view, or
+19.55 mW with the specification's 1.5 mW added to each file as the sign-off
+does.
 
 What the figures rest on
 ========================
@@ -968,8 +1017,9 @@ What the figures rest on
      - Effect on the figures
    * - The register files have a typical Liberty view only
      - Every path that starts or ends at a register file pin, the clock
-       arrival at their clock pins, their power, the power in all and the IR
-       drop are estimates. Their timing carries a 10% derate at every corner.
+       arrival at their clock pins, every power figure of theirs, idle or at
+       the workload, the power in all and the IR drop are estimates. Their
+       timing carries a 10% derate at every corner.
    * - The register files have no layout
      - The GDS holds them as empty cells, and the block's layout checks took
        them as their LEF pins.
@@ -980,5 +1030,3 @@ What the figures rest on
    * - Timing models in func mode only
      - Shift and capture must be timed on the netlist with the mode's
        constraints.
-   * - The clk_core tree misses its limits
-     - Its insertion delay and skew above are as built, not as specified.
