@@ -337,6 +337,14 @@ The next table gives the spread behind these means. The route from the pin to
 the controller input lies outside the specification's budget of 350 ps
 insertion delay and 80 ps skew, which counts from the controller input.
 
+These figures include the BUFx4 driver that the block's constraints set on
+each clock pin, which gives clk_core and clk_host about 96 ps of slew at the
+pin. The abstract check times its two-copy top with no driver on the clock
+pins and no derates, and there the clk_core route from the pin to its
+controller takes 76.3 ps at SS and 57.4 ps at FF, against 122.5 and 76.9 ps in
+the table. Your own buffer at the pin sets this part of the delay, so time it
+with your driver.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 10 19 19 19 19
