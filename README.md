@@ -127,6 +127,7 @@ rumur for the protocol models (`apt-get install rumur`). The ASAP7 platform is r
 | `make idle_breakdown` | the idle run's power on the final netlist by class of cell (a report, no check) |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, Liberty per corner |
 | `make signoff` | the whole flow to GDS and views, then the sign-off command in full beside the project's own checks |
+| `make release` | `make signoff`, then the sign-off command's release bars in `build/signoff/release` |
 | `make clock_report`, `clock_report_final`, `clock_report_test` | insertion delay, skew and sink slew in every mode and corner, and the report failing on a late register |
 | `make scan_check`, `scan_sim`, `scan_check_final`, `scan_sim_final` | the scan chains and the shift simulation, on the stitched and on the final database |
 | `make idle_ratio`, `slvt_share` (and `_test`) | the idle power ratio and the SLVT share of the final netlist, and each failing on a bad input |
@@ -134,7 +135,7 @@ rumur for the protocol models (`apt-get install rumur`). The ASAP7 platform is r
 | `make restamp` | date files by their last commit after a new checkout, so only changed stages rebuild |
 | `make timing`, `cts_timing` | setup and hold reports in every mode at SS |
 | `make clock_stages`, `clock_calibration` | the earliest and latest register path of each fast domain cell by cell, and the tree's placement estimate with candidate clock wire values against its extraction |
-| `make abstract_check`, `lef_check` (and `_test`) | the timing abstract against flat timing of a top with two bridges, and the abstract LEF against the pin plan (outside the sign-off's own checks: both fail on run p1250's views) |
+| `make abstract_check`, `lef_check` (and `_test`) | the timing abstract against flat timing of a top with two bridges at SS and FF, and the abstract LEF against the pin plan, each failing on a bad view (own checks of `make signoff`) |
 | `make mutant_proofs` | an induction proof that a surviving mutant changes no net (outside CI; undecided so far) |
 | `make mutant_module_proofs` | induction proofs that the surviving mutants change no port of the smallest module holding each change, with the checks on killed mutants (outside CI; fails while 3, 24 and 91 are open) |
 | `make check`, `check_test` | floorplan and scan targets, and the check failing on a bad utilization and on a die that has left the frozen outline |
@@ -158,6 +159,6 @@ each run builds in its own folder. Make the build folder a link to a disk with r
 | flow/ | synthesis, floorplan, scan swap, power grid, placement and clock tree scripts |
 | scripts/ | the floorplan check, the clock tree report, the layout picture, the CI summary |
 | signoff/ | the sign-off configuration and the specification's limits |
-| doc/ | the specification, the interface specification, the design review and the integration guide |
+| doc/ | the specification, the interface specification, the design review, the integration guide and the release notes |
 | tests/ | the two-bridge top of the abstract check and the mutant proof lists |
 | runs/ | the run table, run records, report excerpts and layout pictures |
