@@ -244,6 +244,7 @@ module erb_tb;
       "sweep":    runs.test_reset_sweep();
       "modes":    runs.test_modes();
       "random":   runs.test_random();
+      "gates":    runs.test_gates();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
 

@@ -8,3 +8,4 @@
   `include "erb_tb_resets.svh"
   `include "erb_tb_sweep.svh"
   `include "erb_tb_modes.svh"
+  `include "erb_tb_gates.svh"
