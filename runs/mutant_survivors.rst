@@ -80,9 +80,91 @@ holds its change, as section Module proofs describes. Two of the five, 96 and
        ``read_reset`` is high are equal at every port. The parent ties both
        resets to ``core_reset`` and ``ring_read`` to ``read_enable`` alone.
 
-No test written from the specification was found that reaches 3, 24 or 91 at
-the chip's ports, so none was added. Each needs a race between clock domains
-that the bench cannot aim at with its fixed clocks.
+No test within the rules of the interface specification reaches 3, 24 or 91
+at the chip's ports, so none was added to the sign-off list. Bench run overlap
+reaches 3 and 91 by breaking one of those rules, and the unchanged RTL does
+not pass it at every phase of pclk against clk_core. Section Bench runs aimed
+at the open survivors gives the details.
+
+Bench runs aimed at the open survivors
+--------------------------------------
+
+Each run below was made on commit 78b1998 with the run ``overlap`` added, from
+the testbench built as the sign-off command builds it. The mutants are copies
+of the RTL outside the repository, each with the change of its row in the
+table above and no other. Mutant 91 changes only the clear of
+``read_pending``, and mutants 3 and 91 act on replay ring 1 alone.
+
+Run ``overlap`` (``+test=overlap``) holds ring 1 full of records below START,
+which slice 1 drops as late at one per core cycle. It then resets the registers
+with rst_apb_n and clears core_clock_on with the first access after the
+release. That write completes as the automatic restart starts, so the core root
+gate closes right after the restart has held the core side, and the restart
+releases every domain while the gate is closed. The run then sets the bit
+again, checks the registers, counters and counts of a restart, and replays a
+new stream on domain 1. It has three passes, with 120 records, with 120 records
+and one more configuration copy, and with 64 records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - RTL
+     - Run overlap
+     - Where and why it fails
+   * - Unchanged
+     - pass
+     -
+   * - Mutant 91
+     - fail
+     - Second pass, 19 mismatches. The hold reaches ring 1 on the last core edge
+       before the gate closes, which leaves the mutant's ``read_pending`` high,
+       so a stale record enters slice 1 when the gate opens.
+   * - Mutant 3
+     - fail
+     - Third pass, 2 mismatches. Ring 1 still shows 64 records after the gate
+       opens, slice 1 reads the empty ring, and ``host_in_free[15:8]`` stays 0.
+   * - Mutant 24
+     - pass
+     -
+
+.. code-block:: text
+
+   mutant 91: MISMATCH model: record d1 stamp 4 payload b579000000000004     was dropped as late or never driven (count 7)
+   mutant 91: BENCH FAIL: 19 mismatches in run overlap
+   mutant 3:  MISMATCH 21936000: host could not hand over its records in 2000 cycles (waiting 0 24 0 0, free 80800080)
+   mutant 3:  BENCH FAIL: 2 mismatches in run overlap
+
+The other eleven runs pass on all three mutants. Run overlap is left out of the
+sign-off list for two reasons. It breaks the rule of the interface
+specification, section Clock off and on: keep both clock-on bits at 1 across
+any reset, because the automatic restart that follows it needs both clocks. And
+the unchanged RTL passes it only where pclk is exactly eight clk_core periods,
+as in the testbench, with no core edge to spare. With
+``+passes=26 +pclk_ns=10.02`` the core gate closes before the hold reaches the
+core side in pass 19, and the restart is lost there.
+
+.. code-block:: text
+
+   MISMATCH 147361000: counter 0b4 is 117, expected 0 (after rst_apb_n with the core clock stopped in its restart)
+   MISMATCH 148132000: counter 0e0 is 1000, expected 0 (after rst_apb_n with the core clock stopped in its restart)
+   MISMATCH 150733000: host could not hand over its records in 2000 cycles (waiting 0 24 0 0, free 80800080)
+   BENCH FAIL: 12 mismatches in run overlap
+
+So the rule is what keeps 3 and 91 out of reach, and the interface
+specification should say that it holds until the automatic restart has ended,
+as STATUS bits 14:11 show. A module proof of either would need that rule as an
+assumption on the core root gate, and none has been run.
+
+Mutant 24 needs a snapshot acknowledge that reaches pclk after the defaults
+copy has started. An APB reset of the minimum length ends at least four pclk
+edges after ``snapshot_request`` returns to 0, and each acknowledge follows it
+within three fast edges and two pclk edges, so the handshakes are idle before
+the copy starts. A sweep of a SNAPSHOT cut by rst_apb_n at 72 offsets of
+1.25 ns and of 0.77 ns with clk_core at 1.25 ns, and of 1.1 ns with clk_core at
+1.238 and 1.262 ns, never started the defaults copy with a handshake busy, as a
+probe of the unchanged RTL showed, and mutant 24 passed the first two. The sweep
+reused the step of run sweep with more offsets and was not kept.
 
 Module proofs
 -------------

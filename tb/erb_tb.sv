@@ -245,6 +245,7 @@ module erb_tb;
       "modes":    runs.test_modes();
       "random":   runs.test_random();
       "gates":    runs.test_gates();
+      "overlap":  runs.test_overlap();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
 

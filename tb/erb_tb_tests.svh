@@ -9,3 +9,4 @@
   `include "erb_tb_sweep.svh"
   `include "erb_tb_modes.svh"
   `include "erb_tb_gates.svh"
+  `include "erb_tb_overlap.svh"
