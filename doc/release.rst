@@ -1,0 +1,295 @@
+=============================
+Horsforth-ERB release 1.0
+=============================
+
+Release 1.0 is the first hand-off of Horsforth-ERB to chip integration. It is
+commit RELEASE_COMMIT of the repository, and every figure below is from run
+RELEASE_RUN, which built it in one piece from a clean checkout of that commit
+with an empty build folder. The integration guide tells you how to place and
+connect the two copies of the block. This document tells you what the release
+holds, how to build each part of it, what it meets and what is still open.
+
+What the release holds
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Part
+     - Where
+     - What it is
+   * - RTL
+     - ``rtl/``, listed in ``design.json``
+     - The block ``erb`` in SystemVerilog, one module per file, frozen at
+       commit 4b24cac with one later change for the idle power (commit 74a1f7b)
+   * - Register file model
+     - ``model/fakeregfile_128x64.sv``
+     - The behaviour of the twelve two-clock register files, for simulation
+       and for the equivalence checks
+   * - Testbench
+     - ``tb/``, ``model/``
+     - The self-checking testbench with its reference model
+   * - Constraints
+     - ``constraints/``
+     - One SDC per mode, func, shift and capture, with shared files by clock
+       and interface
+   * - Flow
+     - ``Makefile``, ``flow/``, ``scripts/``
+     - Synthesis, floorplan, placement, scan, clock tree, repair, routing,
+       reroute, ECO, final database, GDS and views, each a make target
+   * - Sign-off configuration
+     - ``signoff/erb.toml``, ``signoff/erb.limits.toml``
+     - The sign-off command's configuration and the specification's limits.
+       ``signoff/pending`` lists what is open, and is empty.
+   * - Documents
+     - ``doc/``
+     - The specification, the interface specification, the design review,
+       the integration guide and this document
+   * - Run records
+     - ``runs/``
+     - The run table, report excerpts and layout pictures of each run
+
+The hand-off views are built files, not committed ones. Build them as below.
+
+Building it
+===========
+
+You need the sign-off command ``signoff``, Yosys with read_slang, OpenROAD,
+Verilator 5, Icarus Verilog, KLayout's Python module in ``$PYTHON_EXE``, and
+the ASAP7 platform under ``$FLOW_HOME``. Make ``build`` a link to a disk with
+room for about 20 GB, then run make from the repository's root. Each stage
+saves its database under ``build/flow/p1250/`` and runs again only when one of
+its inputs changes. After a new checkout, ``make restamp`` dates each file by
+its last commit, so that an existing build folder is reused where it can be.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - To build
+     - Run
+     - You get, under ``build/flow/p1250/``
+   * - The synthesized netlist
+     - ``make synth``
+     - ``synth/synth.v``
+   * - The placed and stitched database
+     - ``make place scan_stitch``
+     - ``place.odb``, ``scan.odb``, ``scan_chains.def``
+   * - The routed database
+     - ``make route reroute eco``
+     - ``route.odb``, ``reroute.odb``, ``eco.odb``
+   * - The final database and GDS
+     - ``make final``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``
+   * - The hand-off views
+     - ``make views``
+     - ``views/``: ``erb.gds``, ``erb.lef``, ``erb.v``, ``erb_SS.spef``,
+       ``erb_TT.spef``, ``erb_FF.spef``, ``erb_func.sdc``, ``erb_shift.sdc``,
+       ``erb_capture.sdc``, ``erb_SS.lib``, ``erb_TT.lib``, ``erb_FF.lib``,
+       ``erb_scan.def``
+   * - One view alone
+     - ``make build/flow/p1250/views/erb.lef``, and so on
+     - That file
+   * - The sign-off
+     - ``make signoff``
+     - Everything above, then the sign-off command in
+       ``build/signoff/full`` beside the project's own checks in
+       ``build/signoff/full_own``
+   * - The release
+     - ``make release``
+     - ``make signoff``, then the sign-off command's release bars in
+       ``build/signoff/release``
+
+A clean build on 8 threads takes about 4 hours and 40 minutes: synthesis to
+global routing about 75 minutes, detailed routing about 2 hours, the ECO, final
+database, GDS and views about 35 minutes, and the sign-off about 50. Detailed
+routing needs about 30 GB of memory. Every OpenROAD stage runs on 8 threads, so
+a build repeats exactly.
+
+Targets and measured figures
+============================
+
+Every figure is from run RELEASE_RUN unless its row says otherwise. The limits
+are those of the specification and of the locked sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Target
+     - Limit
+     - Measured
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF_VERDICT
+   * - Release bars of the sign-off command
+     - SIGNOFF PASS
+     - RELEASE_VERDICT
+   * - The project's own checks
+     - all pass
+     - OWN_CHECKS
+   * - Ingest throughput
+     - 2.0 records per host cycle
+     - 2.000, sign-off bench
+   * - Capture throughput
+     - 2.0 responses per core cycle
+     - 2.000, sign-off bench
+   * - Line and branch coverage
+     - 90%
+     - 100% and 100%
+   * - Mutants killed, all and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 17 of 20
+   * - Outline
+     - die area 26,381.0 to 26,382.5 um2
+     - 191.214 x 137.970 um, 26,381.8 um2
+   * - Setup slack, all modes and corners
+     - 0 ps
+     - SETUP_SLACK
+   * - Hold slack, all modes and corners
+     - 0 ps
+     - HOLD_SLACK
+   * - Slew, capacitance and fanout
+     - Liberty's limits
+     - no miss
+   * - Clock insertion delay, clk_core, clk_host, pclk
+     - 350 ps
+     - INSERTION
+   * - Clock skew, clk_core, clk_host, pclk
+     - 80 ps
+     - SKEW
+   * - Static IR drop
+     - 2% per rail
+     - IR_DROP
+   * - DRC with the kit's deck
+     - no marker
+     - DRC_RESULT
+   * - Power at the workload, TT
+     - a figure
+     - POWER
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - IDLE_FULL
+   * - Standard cells
+     - about 50,000
+     - CELLS
+   * - SLVT share
+     - at most 28% of cells
+     - SLVT
+   * - Scan chains
+     - at most 32, one domain each, balanced
+     - 32: 24 of 462 or 463 flops, 6 of 730 or 731, 2 of 230; the shift
+       simulation passes on the final database
+   * - Timing abstract against flat timing
+     - within 50 ps setup and 35 ps hold
+     - ABSTRACT_FULL
+
+What is open
+============
+
+The sign-off command's pending list is empty. These items are open
+nonetheless, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Why it is open
+   * - Three surviving mutants
+     - Of the five mutants that the testbench does not kill, 96 and 99 are
+       proved to change no port of their module. Mutant 91 is proved equal only
+       under the assumption that a stop lasts two read clock edges, which a
+       hold cut by the core root gate can break. The proof of 24 on the
+       register unit does not close by induction. Mutant 3 rests on a guarantee
+       that the specification gives by timing only. The testbench's mutation
+       score still meets the limits.
+   * - The timing abstract's margin
+     - The model writer leaves out the derates and writes one clock-to-output
+       arc, so a top timed on the models reads more slack than flat timing.
+       The chip top must keep 50 ps of setup and 35 ps of hold in hand. On
+       run RELEASE_RUN the setup difference is ABSTRACT_SETUP ps at SS, inside
+       the 50 ps by ABSTRACT_SPARE ps.
+   * - The idle ratio's margin
+     - The idle ratio is IDLE_RATIO against 15%. A change of placement or of
+       the clock tree can move it by a few tenths of a point.
+   * - Timing ECOs
+     - The ECO stage mends setup only by swapping cells to their SLVT twins,
+       which keeps every wire. An ECO that added cells and routed again
+       stalled at 454 router markers on this block.
+   * - The clock trunk's routing
+     - The trunk is routed at double spacing and the default width on the
+       layers that the router picks, not on M6 and M7 at double width as the
+       specification plans (design review, item I12).
+   * - A host reset and the core reader
+     - A host reset can let the core reader see a moving write pointer for a
+       few cycles (design review, item I6). The stale record is cleared before
+       delivery.
+   * - The clock pin slew
+     - The constraints set no maximum transition on the clock paths, so the
+       requirement on clock pin slew is judged by the kit's limit and the
+       clock report's worst sink slew, not by a separate check.
+   * - The register files
+     - They have a typical Liberty view and no layout. Every path, power and IR
+       figure that touches them is an estimate, and the GDS holds them as empty
+       cells.
+
+Building a derivative or an ECO
+===============================
+
+A derivative
+------------
+
+Two make variables change the build without a change of source.
+``PERIOD`` sets the clock target of synthesis in ps and ``CAP_DEPTH`` the
+depth of the capture queues. Each setting builds in its own folder, such as
+``build/flow/p1000`` or ``build/flow/p1250_c16``. The sign-off configuration
+names the files of the default run, so give a derivative a configuration of
+its own with its ``[files]`` pointing at its folder.
+
+The outline is fixed. The floorplan places the frozen die and core whatever
+the netlist's area, and the floorplan check fails on any other outline. A
+derivative that needs more room must change the outline in
+``flow/settings.tcl`` and the goal of the die area in the limits together, and
+its chip top must allow for the new size. The specification, section
+Floorplan, gives the figures that the outline follows.
+
+An RTL change rebuilds everything from synthesis. Record its reason with it
+under ``runs/``, run ``make ci`` for the testbench, the mutants and the early
+checks, and then ``make signoff``.
+
+A timing ECO
+------------
+
+The ECO stage runs in two sessions. ``flow/eco_timing.tcl`` extracts the
+routed wires and lists each mode and corner whose setup slack is under 5 ps,
+whose hold slack is under 5 ps, or which misses a slew or capacitance limit.
+``flow/eco.tcl`` then swaps the cells of every path with less than 10 ps of
+setup slack to their SLVT twins, in up to four rounds. A twin has the same
+footprint and pins, so the wires stand and only the GDS changes. The stage
+mends no hold miss: one would stay for the sign-off to show. To rerun it after a change of constraints, change the SDC and run
+``make signoff``: make rebuilds from the first stage that reads the SDC.
+
+A DRC marker
+------------
+
+The detailed router works from the technology LEF, which leaves out some of
+the kit's rules. When the sign-off's DRC reports a marker, add its site to
+``flow/reroute_sites.txt`` as x and y in um, with a comment that names the rule
+and the run. ``make signoff`` then rebuilds from the reroute stage, which
+blocks the cuts V1 and V2 around each site and routes the nets of the nearby
+cells again, and then the ECO, the final database, the GDS and the views. A
+site applies only to the routing that it was found in, so empty the list when
+any stage before routing changes.
+
+A metal or cell change by hand
+------------------------------
+
+The flow has no stage for a functional ECO on the routed database. For a
+change of cells, edit the RTL and rebuild. To try a change on the database
+first, read ``build/flow/p1250/eco.odb`` in OpenROAD, make the change, and
+write it as ``eco.odb`` again: ``make final views signoff`` then build the
+final database, the GDS and the views from it. Such a database can't be built
+again from the repository, so turn the change into a script stage before you
+release it.
