@@ -87,7 +87,8 @@
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+7",
       "+test=modes",
       "+test=random +seed=3",
-      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=random +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=gates"
     ]
   },
   "spec": "doc/spec.rst",

@@ -457,3 +457,19 @@ Implementation
        356.9 ps and 92.9 ps.
      - The project's clock tree report on the final database and its
        extracted wires (make clock_report_final), with its stage budgets.
+   * - I14
+     - Software clears host_clock_on while the drain offers a beat that the
+       host has not taken, so the host root gate stays open until the host
+       takes it, as the interface specification, section Clock off and on,
+       states. In that time a read or write of a host register and a RESTART
+       completed without ``apb_pslverr``, since the register unit checked
+       only the synchronized gate state. The RESTART then ran while the host
+       gate closed, the host side of the ring missed its hold, and once the
+       bit was set again the slice drove the old stream a second time.
+     - serious
+     - Closed in the RTL after release 1.0: the register unit also requires
+       the domain's clock-on bit before it starts an access, as the interface
+       specification, section Access, states. This is the second RTL change
+       after the freeze, with the failing bench run as its reason. Release
+       1.0 has the fault.
+     - Bench run gates

@@ -1,9 +1,8 @@
 Host register accesses while the host gate is closing
 ======================================================
 
-Bench run ``gates`` (``+test=gates``) fails on the RTL of commit 78b1998. It is
-not in the sign-off list, because the bench must pass there for the mutants
-check to run.
+Bench run ``gates`` (``+test=gates``) fails on the RTL of commit 78b1998, the
+RTL of release 1.0, and passes on the fixed RTL that follows it.
 
 The run delivers ten records on domain 1, leaves a host output beat offered
 and not taken, and clears host_clock_on. The host root gate then stays open
@@ -38,6 +37,9 @@ ACCEPTED[1] still reads 10 after the restart, which shows that the host side
 missed it. The core side cannot be caught the same way, because the core gate
 closes about 16 ns after the CLOCK write, before the next access is decided.
 
-A copy of the RTL outside the repository, whose ``available`` also requires the
-clock-on bit of each domain, passes run gates and the eleven runs of the
-sign-off list. The RTL is unchanged here, and the fix is still to be chosen.
+Release 1.0 (commit 78b1998) has this fault. The fix after it makes
+``available`` also require the clock-on bit of each domain, as section Access
+states, and adds run gates to the sign-off list as its twelfth run. On the fixed
+RTL, ``signoff run signoff/erb.toml --only lock,design,bench,mutants`` passed:
+bench 18 of 18 items with run gates among them, and the mutants check with the
+same five survivors as before (3, 24, 91, 96 and 99).

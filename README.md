@@ -82,6 +82,12 @@ state of every unit at the bank-gate level for the idle ratio of run p1250 (desi
 then the floorplan places the frozen die and core as fixed figures, whatever the netlist's area, and
 the floorplan check fails on any other outline.
 
+A second RTL change follows release 1.0, with a failing bench run as its reason: the register unit
+now also requires a domain's clock-on bit before it starts an access to that domain's registers, as
+the interface specification, section Access, states (design review I14, runs/host_clock_on_access.rst).
+Before it, an access or a RESTART made while a clock-on bit was 0 but its gate still open completed
+without `apb_pslverr`.
+
 CAP_DEPTH is 8. The capture back-pressure threshold is CAP_DEPTH - 6 entries, which must be at least 2
 for the sustained workload, so 8 is the smallest depth that the emulator's response latency of two core
 cycles allows, and the one nearest to 50,000 instances. About 10,000 of the placed cells are inverters
