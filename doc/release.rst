@@ -3,9 +3,13 @@ Horsforth-ERB release 1.0
 =============================
 
 Release 1.0 is the first hand-off of Horsforth-ERB to chip integration. It is
-commit RELEASE_COMMIT of the repository, and every figure below is from run
-RELEASE_RUN, which built it in one piece from a clean checkout of that commit
-with an empty build folder. The integration guide tells you how to place and
+commit 523b1a9 of the repository, and every figure below is from run p1250 of
+commit 523b1a9. That run is ``make signoff`` in one piece from a clean checkout
+of the commit with an empty build folder, which gave SIGNOFF PASS with every
+own check passed. The sign-off command's release bars, ``signoff run
+signoff/erb.toml --release``, then ran on the same build folder and gave
+SIGNOFF PASS. The records are in ``runs/signoff_523b1a9.txt`` and
+``runs/release_523b1a9.txt``. The integration guide tells you how to place and
 connect the two copies of the block. This document tells you what the release
 holds, how to build each part of it, what it meets and what is still open.
 
@@ -44,8 +48,10 @@ What the release holds
        ``signoff/pending`` lists what is open, and is empty.
    * - Documents
      - ``doc/``
-     - The specification, the interface specification, the design review,
-       the integration guide and this document
+     - The specification, the interface specification, the design review
+       and the integration guide. The integration guide's figures and these
+       notes were written after the release commit, on the main line, from
+       the release run.
    * - Run records
      - ``runs/``
      - The run table, report excerpts and layout pictures of each run
@@ -97,9 +103,10 @@ its last commit, so that an existing build folder is reused where it can be.
        ``build/signoff/full`` beside the project's own checks in
        ``build/signoff/full_own``
    * - The release
-     - ``make release``
-     - ``make signoff``, then the sign-off command's release bars in
-       ``build/signoff/release``
+     - ``make signoff``, then
+       ``signoff run signoff/erb.toml --release --out build/signoff/release``
+     - The sign-off command's release bars in ``build/signoff/release``.
+       Commits after the release do both with ``make release``.
 
 A clean build on 8 threads takes about 4 hours and 40 minutes: synthesis to
 global routing about 75 minutes, detailed routing about 2 hours, the ECO, final
@@ -110,7 +117,7 @@ a build repeats exactly.
 Targets and measured figures
 ============================
 
-Every figure is from run RELEASE_RUN unless its row says otherwise. The limits
+Every figure is from run p1250 of commit 523b1a9 unless its row says otherwise. The limits
 are those of the specification and of the locked sign-off limits.
 
 .. list-table::
@@ -122,13 +129,15 @@ are those of the specification and of the locked sign-off limits.
      - Measured
    * - Sign-off
      - SIGNOFF PASS
-     - SIGNOFF_VERDICT
+     - SIGNOFF PASS, 28 checks passed. Not applicable: lock (no lock
+       folder beside that checkout; it passed on its own on a checkout of
+       523b1a9 that has one), frozen, antenna, rebuilt, levels and faults
    * - Release bars of the sign-off command
      - SIGNOFF PASS
-     - RELEASE_VERDICT
+     - SIGNOFF PASS, the same 28 checks
    * - The project's own checks
      - all pass
-     - OWN_CHECKS
+     - 16 of 16 passed, each failure test among them
    * - Ingest throughput
      - 2.0 records per host cycle
      - 2.000, sign-off bench
@@ -146,44 +155,46 @@ are those of the specification and of the locked sign-off limits.
      - 191.214 x 137.970 um, 26,381.8 um2
    * - Setup slack, all modes and corners
      - 0 ps
-     - SETUP_SLACK
+     - +14.7 ps at SS; the ECO swapped 344 cells to 4.6%, 3,956 of 85,356 cells
    * - Hold slack, all modes and corners
      - 0 ps
-     - HOLD_SLACK
+     - +7.8 ps at FF
    * - Slew, capacitance and fanout
      - Liberty's limits
      - no miss
    * - Clock insertion delay, clk_core, clk_host, pclk
      - 350 ps
-     - INSERTION
+     - 342.6, 321.2 and 231.3 ps at SS in shift mode; all 27 cases met
    * - Clock skew, clk_core, clk_host, pclk
      - 80 ps
-     - SKEW
+     - 71.6, 68.3 and 44.7 ps at SS
    * - Static IR drop
      - 2% per rail
-     - IR_DROP
+     - 0.81% on VDD and 0.90% on VSS
    * - DRC with the kit's deck
      - no marker
-     - DRC_RESULT
+     - none, on the 56 of the die's 280 windows that the deck drew
    * - Power at the workload, TT
      - a figure
-     - POWER
+     - 62.73 mW, of which 49.18 mW the register files, an estimate
+       from their typical view
    * - Idle standard-cell power
      - at most 15% of full load
-     - IDLE_FULL
+     - 14.78%, 2.86 of 19.36 mW at TT
    * - Standard cells
      - about 50,000
-     - CELLS
-   * - SLVT share
+     - 85,356 placed, 12,836 um2 of cell area
+   * - 4.6%, 3,956 of 85,356 cells share
      - at most 28% of cells
-     - SLVT
+     - 4.6%, 3,956 of 85,356 cells
    * - Scan chains
      - at most 32, one domain each, balanced
      - 32: 24 of 462 or 463 flops, 6 of 730 or 731, 2 of 230; the shift
        simulation passes on the final database
    * - Timing abstract against flat timing
      - within 50 ps setup and 35 ps hold
-     - ABSTRACT_FULL
+     - setup up to 49.66 ps and hold up to 29.33 ps at SS, within the
+       margins
 
 What is open
 ============
@@ -197,25 +208,39 @@ nonetheless, each with its reason.
 
    * - Item
      - Why it is open
+   * - Erratum: register accesses while a clock-on bit is 0
+     - Found by bench run gates after the release (design review, item I14).
+       When software clears a clock-on bit while that domain's gate is held
+       open, as the host gate is while the drain offers a beat that the host
+       has not taken, a read or write of that domain's registers and a
+       RESTART complete without ``apb_pslverr``. A RESTART made so leaves the
+       host side of the ring without its hold, and the old stream is driven
+       again once the bit is set. Until the fix is built, software must not
+       access a core or host register, nor write RESTART, while that domain's
+       clock-on bit is 0. The RTL fix follows the release on the main line,
+       with the tree stage's change that its layout needed.
    * - Three surviving mutants
      - Of the five mutants that the testbench does not kill, 96 and 99 are
        proved to change no port of their module. Mutant 91 is proved equal only
        under the assumption that a stop lasts two read clock edges, which a
        hold cut by the core root gate can break. The proof of 24 on the
        register unit does not close by induction. Mutant 3 rests on a guarantee
-       that the specification gives by timing only. The testbench's mutation
-       score still meets the limits.
+       that the specification gives by timing only. Bench run overlap kills 3
+       and 91, but only by clearing a clock-on bit during the restart that
+       follows a reset, which the interface specification, section Clock off
+       and on, forbids, so it is not among the sign-off's runs. The
+       testbench's mutation score meets the limits.
    * - The timing abstract's margin
      - The model writer leaves out the derates and writes one clock-to-output
        arc, so a top timed on the models reads more slack than flat timing.
        The chip top must keep 50 ps of setup and 35 ps of hold in hand. On
-       run RELEASE_RUN the setup difference is ABSTRACT_SETUP ps at SS, inside
-       the 50 ps by ABSTRACT_SPARE ps.
+       run p1250 of commit 523b1a9 the setup difference is 49.66 ps at SS, inside
+       the 50 ps by 0.34 ps.
    * - The idle ratio's margin
-     - The idle ratio is IDLE_RATIO against 15%. A change of placement or of
+     - The idle ratio is 14.78% against 15%. A change of placement or of
        the clock tree can move it by a few tenths of a point.
    * - Timing ECOs
-     - The ECO stage mends setup only by swapping cells to their SLVT twins,
+     - The ECO stage mends setup only by swapping cells to their 4.6%, 3,956 of 85,356 cells twins,
        which keeps every wire. An ECO that added cells and routed again
        stalled at 454 router markers on this block.
    * - The clock trunk's routing
@@ -266,7 +291,7 @@ The ECO stage runs in two sessions. ``flow/eco_timing.tcl`` extracts the
 routed wires and lists each mode and corner whose setup slack is under 5 ps,
 whose hold slack is under 5 ps, or which misses a slew or capacitance limit.
 ``flow/eco.tcl`` then swaps the cells of every path with less than 10 ps of
-setup slack to their SLVT twins, in up to four rounds. A twin has the same
+setup slack to their 4.6%, 3,956 of 85,356 cells twins, in up to four rounds. A twin has the same
 footprint and pins, so the wires stand and only the GDS changes. The stage
 mends no hold miss: one would stay for the sign-off to show. To rerun it after a change of constraints, change the SDC and run
 ``make signoff``: make rebuilds from the first stage that reads the SDC.
