@@ -789,3 +789,41 @@ This run closes design review I11. The clock trees are recorded stage by stage i
 runs/clock_tree_final_523b1a9.txt, the idle run by class of cell in runs/idle_breakdown_523b1a9.txt,
 and the layout by unit in runs/final_units_523b1a9.png and runs/place_units_523b1a9.png, with the
 clk_core tree by level in runs/clock_tree_523b1a9.png.
+
+Release 1.0: the release bars on run p1250 of 523b1a9
+------------------------------------------------------
+
+``signoff run signoff/erb.toml --release`` ran on the build folder of the clean
+``make signoff`` of commit 523b1a9 above, with its own output folder. It gave
+SIGNOFF PASS with the same 28 checks passed and the same figures as that run
+(excerpt in runs/release_523b1a9.txt). The lock check, not applicable there
+since no lock folder stands beside that checkout, passed on its own
+(``--only lock``) on a checkout of 523b1a9 that has one. Commit 523b1a9 is
+release 1.0.
+
+A release run of commit 78b1998, whose flow and RTL are those of 523b1a9, was
+started from a clean checkout and stopped in detailed routing when bench run
+gates found the fault of design review I14, since its result could only repeat
+run p1250 of 523b1a9.
+
+The fixed RTL and the tree stage (commits 68c7e86 and db078a4)
+----------------------------------------------------------------
+
+Commit 68c7e86 makes the register unit require a domain's clock-on bit as well
+as its open gate before an access, and adds bench run gates to the sign-off
+list. On it, ``signoff run --only lock,design,bench,mutants`` passed (bench 18
+of 18 items, the mutants check with the same five survivors) and ``.ci/run``
+passed (4 passed, 0 failed) on a clean checkout.
+
+Its run p1250 from a clean checkout stopped in the tree stage: the legalizer
+after the leaf splits could not place the core controller's clock gate
+(DPL-0017). The synthesized netlist had 61,418 cells against 61,307, and
+placement put the register centroids so that the clk_core and clk_host fences
+traded ring channels (clk_core at 109.0, 65.8 um instead of 82.2, 66.3). Cell
+positions printed after each step of the tree stage showed that the tree
+builder itself moves each controller's OR and root gate towards their loads
+and out of the fence: the core OR went from 106.5 to 74.9 um in x, 31 um from
+its fence, beyond the legalizer's reach of 500 sites (27 um). On run p1250 of
+523b1a9 the same cells had stayed within reach and were legalized back into
+their fences. Commit db078a4 puts every fence member that lies outside its
+fence at the fence's centre right after the tree builder.

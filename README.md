@@ -23,23 +23,24 @@ below its controller [runs/clock_tree_523b1a9.png](runs/clock_tree_523b1a9.png) 
 
 ## Status
 
-The RTL was frozen at commit 4b24cac; one change followed with its reason (see RTL freeze below). The
-flow takes it from RTL through synthesis, floorplan, placement, scan stitching, the clock tree,
-repair in all three modes, global and detailed routing, the ECO stage, the final database, the GDS
-and the hand-off views, all by make. `make signoff` runs the sign-off command in all three modes at
-SS, TT and FF beside the project's own checks.
+**Release 1.0 is commit 523b1a9**, built by run p1250 of that commit: `make signoff` in one piece from
+a clean checkout with an empty build folder gave **SIGNOFF PASS** with all 16 of the project's own
+checks passed and [signoff/pending](signoff/pending) empty, and the sign-off command's release bars
+(`signoff run signoff/erb.toml --release`) then gave **SIGNOFF PASS** on the same build (excerpts in
+[runs/signoff_523b1a9.txt](runs/signoff_523b1a9.txt) and [runs/release_523b1a9.txt](runs/release_523b1a9.txt)).
+The release notes are [doc/release.rst](doc/release.rst), and the chip team's user guide, with this
+run's figures, is [doc/integration.rst](doc/integration.rst).
 
-The latest run, p1250 of commit 523b1a9, is `make signoff` in one piece from a clean checkout with an
-empty build folder (record in [runs/runs.rst](runs/runs.rst)). The sign-off command gave
-**SIGNOFF PASS**, and all 16 of the project's own checks passed, the clock tree report, the idle ratio
-and the abstract and LEF checks among them, with [signoff/pending](signoff/pending) empty. Slack is
-+14.7 ps setup and +7.8 ps hold; the clock trees meet 350 ps and
-80 ps in all 27 cases (clk_core 342.6 ps and 71.6 ps at worst); the idle ratio is 14.78% against 15%;
-drc found no marker. Excerpt in [runs/signoff_523b1a9.txt](runs/signoff_523b1a9.txt). The third idle
-attempt shrinks the clock buffers that keep toggling in the idle state at the end of the tree stage;
-the reroute stage, which mends a DRC marker that the router does not model, had no site to mend on
-this run. Release 1.0 is not yet built: the hand-off notes still carry the figures of run p1250 of
-commit a75a923, and doc/release.rst is not written.
+The flow takes the RTL through synthesis, floorplan, placement, scan stitching, the clock tree, repair
+in all three modes, global and detailed routing, the reroute and ECO stages, the final database, the
+GDS and the hand-off views, all by make. `make signoff` runs the sign-off command in all three modes
+at SS, TT and FF beside the project's own checks.
+
+After the release, bench run gates found a fault in the register unit (design review I14): an access
+to a domain's registers, or a RESTART, made while that domain's clock-on bit is 0 but its gate still
+open completed without `apb_pslverr`. Release 1.0 has it; the main line carries the RTL fix (commit
+68c7e86) and a change of the tree stage that the fixed RTL's layout needed (commit db078a4, see runs/runs.rst).
+The run of the main line is not yet recorded here.
 
 Unless a row says otherwise, a figure below is from run p1250 of commit 523b1a9.
 
@@ -95,19 +96,21 @@ on the outputs of the scan-ready flops (ASAP7's DFFHQN and SDFH have only QN), a
 pass about 7,700 were hold buffers, most of them on the register files' input pins.
 
 ## Open items
-signoff/pending is empty: run p1250 of commit 523b1a9 met every target with SIGNOFF PASS.
+signoff/pending is empty: run p1250 of commit 523b1a9, release 1.0, met every target with SIGNOFF PASS.
+- Release 1.0 has the fault of design review I14; until a release with the fix, software must not
+  access a core or host register, nor write RESTART, while that domain's clock-on bit is 0.
 - Three of the five mutant survivors of the gated RTL stay open. Mutant 91 is proved equal on the
   ring only under the assumption that a stop lasts two read clock edges, which a hold cut by the core
   root gate can break, the proof of 24 on the register unit does not close, and 3 needs a guarantee
   that the specification gives by timing only (runs/mutant_survivors.rst).
-- The timing abstract reads up to 44.8 ps of setup and 29.8 ps of hold more than flat timing at SS
-  on the views of run p1250 of a75a923, since the model writer leaves out the derates and writes one
-  clock-to-output arc. The abstract check now holds the models to the 50 ps and 35 ps that a top timed
-  on them keeps in hand (flow/handoff.mk), and passed on run p1250 of 523b1a9 with a setup difference of
-  49.7 ps at SS, 0.3 ps inside the margin (runs/abstract_check_523b1a9.txt); the models themselves are
-  unchanged. The abstract LEF now blocks the whole outline.
-- Release 1.0 is not built: the integration guide still gives the figures of run p1250 of a75a923,
-  and there is no doc/release.rst or release run yet.
+- The timing abstract reads up to 49.7 ps of setup and 29.3 ps of hold more than flat timing at SS
+  on the views of run p1250 of 523b1a9, since the model writer leaves out the derates and writes one
+  clock-to-output arc. The abstract check holds the models to the 50 ps and 35 ps that a top timed
+  on them keeps in hand (flow/handoff.mk), so the setup difference is 0.3 ps inside its margin
+  (runs/abstract_check_523b1a9.txt). The model SDC sets no input transition on the ports.
+- Bench run overlap kills mutants 3 and 91, but only by clearing a clock-on bit during the restart
+  after a reset, which the interface specification forbids, so it is not among the sign-off's runs
+  (runs/mutant_survivors.rst).
 - The idle ratio has 0.22 points to spare. A placement or tree change can move it by that much:
   attempt 3's tree stage read 2 ps more insertion than it was meant to allow, since it times the tree
   in its own session, which reads about 7 ps later than the clock report.
