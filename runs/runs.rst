@@ -824,6 +824,7 @@ positions printed after each step of the tree stage showed that the tree
 builder itself moves each controller's OR and root gate towards their loads
 and out of the fence: the core OR went from 106.5 to 74.9 um in x, 31 um from
 its fence, beyond the legalizer's reach of 500 sites (27 um). On run p1250 of
-523b1a9 the same cells had stayed within reach and were legalized back into
-their fences. Commit db078a4 puts every fence member that lies outside its
+523b1a9 the same cells lay inside their fences after the tree stage, so either
+they moved less or the legalizer brought them back; the tree stage's own steps
+were not printed there. Commit db078a4 puts every fence member that lies outside its
 fence at the fence's centre right after the tree builder.
