@@ -173,7 +173,9 @@ are those of the specification and of the locked sign-off limits.
      - 0.81% on VDD and 0.90% on VSS
    * - DRC with the kit's deck
      - no marker
-     - none, on the 56 of the die's 280 windows that the deck drew
+     - none, on the 56 of the die's 280 windows that the deck drew.
+       Five further draws (seeds 2 to 6) found one V1.S.2 marker, at
+       (124.69, 49.51) um with seed 4
    * - Power at the workload, TT
      - a figure
      - 62.73 mW, of which 49.18 mW the register files, an estimate
@@ -219,6 +221,13 @@ nonetheless, each with its reason.
        access a core or host register, nor write RESTART, while that domain's
        clock-on bit is 0. The RTL fix follows the release on the main line,
        with the tree stage's change that its layout needed.
+   * - A V1.S.2 marker
+     - A further draw of the sign-off's DRC windows (seed 4) found one V1.S.2
+       marker at (124.69, 49.51) um, a corner-to-corner spacing of two V1 cuts
+       that the router's technology LEF does not hold. The default draw, which
+       the sign-off judges, does not cover it. The reroute stage mends such a
+       site once it is listed in ``flow/reroute_sites.txt``, as it did on an
+       earlier run, but release 1.0 was built without it.
    * - Three surviving mutants
      - Of the five mutants that the testbench does not kill, 96 and 99 are
        proved to change no port of their module. Mutant 91 is proved equal only

@@ -828,3 +828,13 @@ its fence, beyond the legalizer's reach of 500 sites (27 um). On run p1250 of
 they moved less or the legalizer brought them back; the tree stage's own steps
 were not printed there. Commit db078a4 puts every fence member that lies outside its
 fence at the fence's centre right after the tree builder.
+
+Further DRC draws on release 1.0
+--------------------------------
+
+The sign-off's drc check runs the kit's deck on 56 of the die's 280 windows of
+10 um, and ``--seed`` draws others. Five further draws on the build of run p1250
+of 523b1a9 (seeds 2 to 6, ``--only drc``) passed but one: seed 4 found one
+V1.S.2 marker at (124.69, 49.51) um, of the same rule as the marker that the
+reroute stage cleared on run p1250 of 74ca501. Release 1.0 keeps it; it is
+listed in the release notes and the README.

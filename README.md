@@ -63,7 +63,7 @@ Unless a row says otherwise, a figure below is from run p1250 of commit 523b1a9.
 | Insertion delay, worst over modes and corners, clk_core / clk_host / pclk | 350 ps | 342.6 / 321.2 / 231.3 ps (SS, shift); all 27 cases met | `make clock_report_final`, extracted wires |
 | Skew, worst over modes and corners, clk_core / clk_host / pclk | 80 ps | 71.6 / 68.3 / 44.7 ps (SS) | `make clock_report_final`, extracted wires |
 | Static IR drop | 2% per rail | 0.90% | sign-off |
-| DRC (kit deck) | none | none, on the 56 of 280 windows that the deck ran; run p1250 of 74ca501 had one V1.S.2 marker, which the reroute stage cleared in a trial (runs/drc_reroute_74ca501.txt) | sign-off |
+| DRC (kit deck) | none | none, on the 56 of 280 windows that the deck ran; five further draws (seeds 2 to 6) found one V1.S.2 marker at (124.69, 49.51) um (runs/release_523b1a9.txt); run p1250 of 74ca501 had one V1.S.2 marker, which the reroute stage cleared in a trial (runs/drc_reroute_74ca501.txt) | sign-off |
 | Power at the workload | (figure) | 62.73 mW, of which 49.18 mW the register files (an estimate: typical view only) | sign-off |
 | Standard cells (no taps or fill) | about 50,000 | 85,356 at the end | flow reports |
 | SLVT share | at most 28% of cells | 4.6% (3,956 of 85,356 cells) | `make slvt_share` |
@@ -97,6 +97,8 @@ pass about 7,700 were hold buffers, most of them on the register files' input pi
 
 ## Open items
 signoff/pending is empty: run p1250 of commit 523b1a9, release 1.0, met every target with SIGNOFF PASS.
+- Release 1.0 has one V1.S.2 marker, at (124.69, 49.51) um, in a DRC window that the sign-off's default
+  draw leaves out and seed 4 draws.
 - Release 1.0 has the fault of design review I14; until a release with the fix, software must not
   access a core or host register, nor write RESTART, while that domain's clock-on bit is 0.
 - Three of the five mutant survivors of the gated RTL stay open. Mutant 91 is proved equal on the
