@@ -376,7 +376,7 @@ routed database, whose own full run had given the same 22 passes.
    worst insertion 341.0 ps, worst skew 74.9 ps
 
 Run p1250, second pass on the frozen RTL: grid, tree and repair for the sign-off misses
-======================================================================================
+=======================================================================================
 
 This run takes the same RTL (commit 4b24cac) through the flow of commits 2998253 to 1c14145, which
 answer the six open items of the first full sign-off. Synthesis gave the same netlist as before
@@ -627,7 +627,7 @@ tree level of their own, which moved their clock pins against the launching regi
 hold repair from 1,259 to 9,652 buffers.
 
 Ungated leaves on the trunk, padded leaves (run p1250 of 1c94e56, attempt 2)
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 Attempt 1 showed two causes that trimming could not reach: the ungated registers' own tree, whose
 spread blocked every chain cell above it, and branches left short after the root buffers came off.
