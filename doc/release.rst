@@ -117,8 +117,9 @@ a build repeats exactly.
 Targets and measured figures
 ============================
 
-Every figure is from run p1250 of commit 523b1a9 unless its row says otherwise. The limits
-are those of the specification and of the locked sign-off limits.
+Every figure is from run p1250 of commit 523b1a9 unless its row says
+otherwise. The limits are those of the specification and of the locked
+sign-off limits.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,7 @@ are those of the specification and of the locked sign-off limits.
      - 191.214 x 137.970 um, 26,381.8 um2
    * - Setup slack, all modes and corners
      - 0 ps
-     - +14.7 ps at SS; the ECO swapped 344 cells to 4.6%, 3,956 of 85,356 cells
+     - +14.7 ps at SS; the ECO swapped 344 cells to SLVT
    * - Hold slack, all modes and corners
      - 0 ps
      - +7.8 ps at FF
@@ -186,7 +187,7 @@ are those of the specification and of the locked sign-off limits.
    * - Standard cells
      - about 50,000
      - 85,356 placed, 12,836 um2 of cell area
-   * - 4.6%, 3,956 of 85,356 cells share
+   * - SLVT share
      - at most 28% of cells
      - 4.6%, 3,956 of 85,356 cells
    * - Scan chains
@@ -243,15 +244,15 @@ nonetheless, each with its reason.
      - The model writer leaves out the derates and writes one clock-to-output
        arc, so a top timed on the models reads more slack than flat timing.
        The chip top must keep 50 ps of setup and 35 ps of hold in hand. On
-       run p1250 of commit 523b1a9 the setup difference is 49.66 ps at SS, inside
-       the 50 ps by 0.34 ps.
+       run p1250 of commit 523b1a9 the setup difference is 49.66 ps at SS,
+       inside the 50 ps by 0.34 ps.
    * - The idle ratio's margin
      - The idle ratio is 14.78% against 15%. A change of placement or of
        the clock tree can move it by a few tenths of a point.
    * - Timing ECOs
-     - The ECO stage mends setup only by swapping cells to their 4.6%, 3,956 of 85,356 cells twins,
-       which keeps every wire. An ECO that added cells and routed again
-       stalled at 454 router markers on this block.
+     - The ECO stage mends setup only by swapping cells to their SLVT
+       twins, which keeps every wire. An ECO that added cells and routed
+       again stalled at 454 router markers on this block.
    * - The clock trunk's routing
      - The trunk is routed at double spacing and the default width on the
        layers that the router picks, not on M6 and M7 at double width as the
@@ -300,10 +301,11 @@ The ECO stage runs in two sessions. ``flow/eco_timing.tcl`` extracts the
 routed wires and lists each mode and corner whose setup slack is under 5 ps,
 whose hold slack is under 5 ps, or which misses a slew or capacitance limit.
 ``flow/eco.tcl`` then swaps the cells of every path with less than 10 ps of
-setup slack to their 4.6%, 3,956 of 85,356 cells twins, in up to four rounds. A twin has the same
+setup slack to their SLVT twins, in up to four rounds. A twin has the same
 footprint and pins, so the wires stand and only the GDS changes. The stage
-mends no hold miss: one would stay for the sign-off to show. To rerun it after a change of constraints, change the SDC and run
-``make signoff``: make rebuilds from the first stage that reads the SDC.
+mends no hold miss: one would stay for the sign-off to show. To rerun it after
+a change of constraints, change the SDC and run ``make signoff``: make
+rebuilds from the first stage that reads the SDC.
 
 A DRC marker
 ------------
