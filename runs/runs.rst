@@ -838,3 +838,25 @@ of 523b1a9 (seeds 2 to 6, ``--only drc``) passed but one: seed 4 found one
 V1.S.2 marker at (124.69, 49.51) um, of the same rule as the marker that the
 reroute stage cleared on run p1250 of 74ca501. Release 1.0 keeps it; it is
 listed in the release notes and the README.
+
+Run p1250 of db078a4: the fixed RTL from a clean checkout
+----------------------------------------------------------
+
+``make final views`` ran from a clean checkout of commit db078a4 with an empty
+build folder. The tree stage moved 5 controller cells back into their fences
+and read clk_core at 334.5 ps with 70.8 ps of skew (328.9 and 68.5 ps on
+523b1a9); the shrink step made 41 of 61, 28 of 35 and 46 of 51 free-running
+buffers smaller. After repair at global route, setup was +21.1 ps and hold
++20.0 ps in func mode, with no overflow.
+
+Detailed routing converged more slowly than on 523b1a9: 1,276 markers after the
+third optimization pass against 458, and 7 still at the nineteenth, about 2 h 35
+min in, where the run was stopped with the session. The markers of the tenth
+pass (235) lay in two 10 um squares under capture ring 1's macros, x 100 to
+120 um and y 40 to 50 um, on signal nets of the capture slices (shorts and end-of-line
+keep-outs on M2 to M5). The V1.S.2 markers of runs p1250 of 74ca501 and
+523b1a9 lie in the same band. On this placement the clk_core and clk_host
+fences traded channels, so the clk_core controller sits in the channel at
+109.0 um between capture ring 1's macros, and its trunk leaves the macro row
+into that band. The run gave no final database, so the fixed RTL has no
+signed-off layout yet.

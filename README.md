@@ -40,7 +40,9 @@ After the release, bench run gates found a fault in the register unit (design re
 to a domain's registers, or a RESTART, made while that domain's clock-on bit is 0 but its gate still
 open completed without `apb_pslverr`. Release 1.0 has it; the main line carries the RTL fix (commit
 68c7e86) and a change of the tree stage that the fixed RTL's layout needed (commit db078a4, see runs/runs.rst).
-The run of the main line is not yet recorded here.
+Its run from a clean checkout (p1250 of db078a4) met timing at global route (+21.1 ps setup) but
+still had 7 router markers after 19 passes of detailed routing, in a band under capture ring 1's
+macros, when it was stopped; the main line has no signed-off layout yet (runs/runs.rst).
 
 Unless a row says otherwise, a figure below is from run p1250 of commit 523b1a9.
 
@@ -99,6 +101,8 @@ pass about 7,700 were hold buffers, most of them on the register files' input pi
 signoff/pending is empty: run p1250 of commit 523b1a9, release 1.0, met every target with SIGNOFF PASS.
 - Release 1.0 has one V1.S.2 marker, at (124.69, 49.51) um, in a DRC window that the sign-off's default
   draw leaves out and seed 4 draws.
+- The fixed RTL's layout is not signed off: detailed routing of run p1250 of db078a4 held 7 markers
+  under capture ring 1's macros, where the clk_core controller's fence now sits in the ring channel.
 - Release 1.0 has the fault of design review I14; until a release with the fix, software must not
   access a core or host register, nor write RESTART, while that domain's clock-on bit is 0.
 - Three of the five mutant survivors of the gated RTL stay open. Mutant 91 is proved equal on the
