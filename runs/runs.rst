@@ -857,6 +857,6 @@ pass (235) lay in two 10 um squares under capture ring 1's macros, x 100 to
 keep-outs on M2 to M5). The V1.S.2 markers of runs p1250 of 74ca501 and
 523b1a9 lie in the same band. On this placement the clk_core and clk_host
 fences traded channels, so the clk_core controller sits in the channel at
-109.0 um between capture ring 1's macros, and its trunk leaves the macro row
-into that band. The run gave no final database, so the fixed RTL has no
+109.0 um between capture ring 1's macros, just above that band. Whether its
+double-spaced trunk nets add to the band's crowding was not checked. The run gave no final database, so the fixed RTL has no
 signed-off layout yet.
