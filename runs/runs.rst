@@ -850,13 +850,19 @@ buffers smaller. After repair at global route, setup was +21.1 ps and hold
 +20.0 ps in func mode, with no overflow.
 
 Detailed routing converged more slowly than on 523b1a9: 1,276 markers after the
-third optimization pass against 458, and 7 still at the nineteenth, about 2 h 35
-min in, where the run was stopped with the session. The markers of the tenth
+third optimization pass against 458, 7 at the nineteenth, about 2 h 35 min in,
+and still 7 when the router's cap of 40 passes ended the stage. The markers of the tenth
 pass (235) lay in two 10 um squares under capture ring 1's macros, x 100 to
 120 um and y 40 to 50 um, on signal nets of the capture slices (shorts and end-of-line
 keep-outs on M2 to M5). The V1.S.2 markers of runs p1250 of 74ca501 and
 523b1a9 lie in the same band. On this placement the clk_core and clk_host
 fences traded channels, so the clk_core controller sits in the channel at
 109.0 um between capture ring 1's macros, just above that band. Whether its
-double-spaced trunk nets add to the band's crowding was not checked. The run gave no final database, so the fixed RTL has no
-signed-off layout yet.
+double-spaced trunk nets add to the band's crowding was not checked. The run went on through the ECO stage, which swapped 229 cells to SLVT (func
+and capture setup at SS, hold at FF), to the final database (the flow's own
+timing: setup +14.6 ps at SS, hold +4.5 ps at FF) and the views. The clock
+report on the final database met 24 of 27 cases: clk_core at SS has 90.3 ps of
+skew against 80 ps in all three modes (252.2 to 342.4 ps from its controller,
+latest register ``u_regs.core_receive.restarted``), so the own clock tree check
+fails. The sign-off command ran on it, as ``make signoff`` and with
+``--release``, side by side; its verdict is below if it ended in time.
