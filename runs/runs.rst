@@ -865,4 +865,22 @@ report on the final database met 24 of 27 cases: clk_core at SS has 90.3 ps of
 skew against 80 ps in all three modes (252.2 to 342.4 ps from its controller,
 latest register ``u_regs.core_receive.restarted``), so the own clock tree check
 fails. The sign-off command ran on it, as ``make signoff`` and with
-``--release``, side by side; its verdict is below if it ended in time.
+``--release``, side by side, in about 30 minutes (excerpt in
+runs/signoff_db078a4.txt):
+
+::
+
+   sign-off command     SIGNOFF FAIL in both runs: 28 passed (lock among them); failed: routing,
+                        5 of 10 items (the router's 7 markers: 6 at x 110 to 114 um, y 48 to 50 um,
+                        and one between VDD and a signal net at 71.3, 5.6 um)
+   drc                  pass on the default draw
+   slack                setup +14.6 ps (SS), hold +4.5 ps (FF); the ECO swapped 229 cells to SLVT
+   own checks           14 of 16 passed; failed: clock tree (clk_core skew 90.3 ps at SS) and
+                        the abstract check (setup differs by 61.77 ps at SS against the 50 ps margin)
+   idle ratio           14.30% (2.77 of 19.38 mW at TT), met
+   power                62.68 mW; SLVT 4.81%
+
+So the fixed RTL needs another layout attempt: the crowded band under capture
+ring 1 (where the clk_core fence now sits in the ring channel), the clk_core
+skew at SS, and the abstract margin, which this placement's port paths exceed
+by 11.8 ps.

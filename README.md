@@ -40,9 +40,11 @@ After the release, bench run gates found a fault in the register unit (design re
 to a domain's registers, or a RESTART, made while that domain's clock-on bit is 0 but its gate still
 open completed without `apb_pslverr`. Release 1.0 has it; the main line carries the RTL fix (commit
 68c7e86) and a change of the tree stage that the fixed RTL's layout needed (commit db078a4, see runs/runs.rst).
-Its run from a clean checkout (p1250 of db078a4) ended detailed routing at its 40-pass cap with 7
-router markers, in a band under capture ring 1's macros, and its final clk_core tree has 90.3 ps of
-skew at SS against 80 ps; the main line has no signed-off layout yet (runs/runs.rst).
+Its run from a clean checkout (p1250 of db078a4) gave **SIGNOFF FAIL** on routing alone, in `make
+signoff` and with `--release`: detailed routing ended at its 40-pass cap with 7 router markers, most
+in a band under capture ring 1's macros. Two own checks failed too: the clk_core tree has 90.3 ps of
+skew at SS against 80 ps, and the abstract's setup difference is 61.8 ps against its 50 ps margin.
+The main line has no signed-off layout yet (runs/runs.rst, runs/signoff_db078a4.txt).
 
 Unless a row says otherwise, a figure below is from run p1250 of commit 523b1a9.
 
@@ -101,9 +103,10 @@ pass about 7,700 were hold buffers, most of them on the register files' input pi
 signoff/pending is empty: run p1250 of commit 523b1a9, release 1.0, met every target with SIGNOFF PASS.
 - Release 1.0 has one V1.S.2 marker, at (124.69, 49.51) um, in a DRC window that the sign-off's default
   draw leaves out and seed 4 draws.
-- The fixed RTL's layout is not signed off: run p1250 of db078a4 kept 7 router markers under capture
-  ring 1's macros, where the clk_core controller's fence now sits in the ring channel, and its clk_core
-  tree misses the skew limit at SS (90.3 ps).
+- The fixed RTL's layout is not signed off: run p1250 of db078a4 failed the sign-off's routing check
+  with 7 router markers, most under capture ring 1's macros, where the clk_core controller's fence now
+  sits in the ring channel; its clk_core tree misses the skew limit at SS (90.3 ps) and its abstract
+  differs by 61.8 ps of setup against the 50 ps margin.
 - Release 1.0 has the fault of design review I14; until a release with the fix, software must not
   access a core or host register, nor write RESTART, while that domain's clock-on bit is 0.
 - Three of the five mutant survivors of the gated RTL stay open. Mutant 91 is proved equal on the
