@@ -9,12 +9,19 @@ resets to it, constrain its ports, test it and supply it. What you see at the
 ports and registers is specified in the Horsforth-ERB interface specification,
 and the structure behind them in the Horsforth-ERB specification.
 
-Every figure below names the run that made it. Release 1.1 is ECO 1 on
-release 1.0's final database, and run p1250_eco1 of commit fae96e5 is its build:
-the base's flow from a clean checkout, with its routed database taken from
-release 1.0's own build (run p1250 of commit 523b1a9), then ECO 1 and both
-sign-offs in that build folder (the release notes, section Release 1.1). Its
-RTL is that of commit 74a1f7b with ECO 1's patch, ``eco/i14_available.patch``.
+Every figure below names the run that made it. Release 1.1 is ECO 1 on the
+final database of release 1.0's design. Run p1250_eco1 of commit b9bee0d is its
+build, made by ``make release`` in one piece from a clean checkout of commit
+b9bee0d with an empty build folder. That one command runs the base's flow on
+release 1.0's design, whose RTL is that of commit 74a1f7b, then ECO 1 with its
+patch, ``eco/i14_available.patch``, and both sign-offs. The release notes,
+section Release 1.1, describe ECO 1.
+
+Because make rebuilds the base, the base is not release 1.0's database byte for
+byte. Its databases match those of release 1.0's own build (run p1250 of commit
+523b1a9) byte for byte through clock tree synthesis. The repair stage's
+database differs from release 1.0's in 3 bytes, and the routed database and
+every later one differ further.
 
 Hand-off views
 ==============
@@ -86,21 +93,21 @@ outline, the strip along the east edge where the block has no shapes included.
      - Run
    * - Die
      - 191.214 x 137.970 um, 26,381.8 um2
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
    * - Core, inside a margin of 2.16 um on every side
      - 186.894 x 133.650 um
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
    * - Signal pins
      - 1,292
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
    * - Supply pins on M9
      - 34 VDD and 35 VSS
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
 
 The host streams sit on the north edge, the emulator ports and ticks on the
 south edge, and the APB, clock, reset and test pins on the west edge. The east
 edge has no pins. The positions below are pin centres in the abstract of run
-p1250_eco1 of commit fae96e5, measured from the block's lower left corner.
+p1250_eco1 of commit b9bee0d, measured from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -184,14 +191,14 @@ p1250_eco1 of commit fae96e5, measured from the block's lower left corner.
      - M4, 119
      - M6, 36
 
-These counts are from the abstract of run p1250_eco1 of commit fae96e5.
+These counts are from the abstract of run p1250_eco1 of commit b9bee0d.
 
 Placing the second copy
 -----------------------
 
 Every pin of the block lies on a routing track of its layer, with the kit's
 track pattern counted from the block's lower left corner. The abstract of run
-p1250_eco1 of commit fae96e5 puts all 1,292 signal pins on track, and the figures
+p1250_eco1 of commit b9bee0d puts all 1,292 signal pins on track, and the figures
 below follow from their coordinates.
 
 .. list-table::
@@ -322,7 +329,7 @@ All port budgets count from the mean arrival of each clock at the block's
 registers. Balance your tree so that the clock at each copy's clock pin leads
 the clock at your own flops on that interface by this mean arrival. The figures
 are in ps, in func mode, from the clock pin, with the block's derates, on the
-final database of run p1250_eco1 of commit fae96e5 and its extracted wires.
+final database of run p1250_eco1 of commit b9bee0d and its extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -333,27 +340,27 @@ final database of run p1250_eco1 of commit fae96e5 and its extracted wires.
      - TT
      - FF
    * - clk_core
-     - 395.0
-     - 301.5
-     - 251.6
+     - 389.9
+     - 297.5
+     - 248.2
    * - clk_host
-     - 382.1
-     - 291.3
-     - 242.7
+     - 375.6
+     - 286.2
+     - 238.1
    * - pclk
-     - 323.3
-     - 255.8
-     - 219.1
+     - 324.1
+     - 256.5
+     - 219.6
 
 The next table gives the spread behind these means. The route from the pin to
 the controller input lies outside the specification's budget of 350 ps
 insertion delay and 80 ps skew, which counts from the controller input.
 
 These figures include the BUFx4 driver that the block's constraints set on
-each clock pin, which gives clk_core and clk_host about 96 ps of slew at the
+each clock pin, which gives clk_core and clk_host about 88 ps of slew at the
 pin. The abstract check times its two-copy top with no driver on the clock
 pins, and there the clk_core route from the pin to its controller takes
-80.2 ps at SS and 60.3 ps at FF, against 122.5 and 76.9 ps in the table. Your
+75.8 ps at SS and 56.5 ps at FF, against 116.7 and 72.9 ps in the table. Your
 own buffer at the pin sets this part of the delay, so time it with your driver.
 
 .. list-table::
@@ -368,70 +375,70 @@ own buffer at the pin sets this part of the delay, so time it with your driver.
      - Pin to the latest register
    * - clk_core
      - SS
-     - 122.5
-     - 266.8 to 337.9
-     - 71.1
-     - 460.4
+     - 116.7
+     - 266.4 to 341.1
+     - 74.7
+     - 457.7
    * - clk_core
      - TT
-     - 92.6
-     - 203.7 to 262.5
-     - 58.8
-     - 355.0
+     - 88.0
+     - 203.5 to 265.1
+     - 61.6
+     - 353.0
    * - clk_core
      - FF
-     - 76.9
-     - 169.8 to 222.7
-     - 52.9
-     - 299.7
+     - 72.9
+     - 169.7 to 225.7
+     - 56.0
+     - 298.5
    * - clk_host
      - SS
-     - 121.5
-     - 251.6 to 320.1
-     - 68.5
-     - 441.6
+     - 114.8
+     - 251.2 to 320.1
+     - 68.9
+     - 434.9
    * - clk_host
      - TT
-     - 91.6
-     - 194.4 to 245.9
-     - 51.5
-     - 337.5
+     - 86.2
+     - 194.0 to 246.6
+     - 52.6
+     - 332.8
    * - clk_host
      - FF
-     - 76.0
-     - 163.7 to 206.0
-     - 42.3
-     - 282.0
+     - 71.1
+     - 163.1 to 207.1
+     - 44.0
+     - 278.2
    * - pclk
      - SS
-     - 140.5
-     - 182.2 to 225.1
-     - 42.9
+     - 139.6
+     - 184.8 to 226.1
+     - 41.3
      - 365.7
    * - pclk
      - TT
-     - 112.2
-     - 142.2 to 179.3
-     - 37.1
-     - 291.5
+     - 111.4
+     - 143.9 to 180.6
+     - 36.6
+     - 292.0
    * - pclk
      - FF
-     - 97.0
-     - 120.1 to 154.3
-     - 34.2
-     - 251.3
+     - 96.2
+     - 121.4 to 156.2
+     - 34.8
+     - 252.4
 
-Every tree of run p1250_eco1 of commit fae96e5 meets the specification's limits in
+Every tree of run p1250_eco1 of commit b9bee0d meets the specification's limits in
 all three modes at every corner. The largest figures are those of clk_core at
-SS, 337.9 ps in func and 342.3 ps in shift, where scan_clk enters at the
-controller's scan leg, with 71.1 ps of skew. The latest clk_core register is a
+SS, 341.1 ps in func and 345.5 ps in shift, where scan_clk enters at the
+controller's scan leg, with 74.7 ps of skew. The latest clk_core register is a
 read address bit of replay ring 2.
 
 The timing models carry the clock insertion delay as the minimum and maximum
 clock tree path of each clock pin, the minimum with the early derate and the
 maximum with the late one. When your tools read the block through the early and
 late models, they see the figures below, in ps, from the models written from
-the final database of run p1250_eco1 of commit fae96e5. The early and late models of
+the final database of run p1250_eco1 of commit b9bee0d. The early and late models of
 a corner state the same figures.
 
 .. list-table::
@@ -443,17 +450,17 @@ a corner state the same figures.
      - TT
      - FF
    * - clk_core
-     - 97.0 and 418.0
-     - 79.3 and 330.0
-     - 68.9 and 283.0
+     - 94.3 and 416.9
+     - 77.1 and 328.7
+     - 66.8 and 282.2
    * - clk_host
-     - 96.0 and 398.6
-     - 78.1 and 312.2
-     - 67.7 and 265.1
+     - 92.9 and 393.2
+     - 75.3 and 308.0
+     - 65.1 and 261.6
    * - pclk
-     - 257.9 and 337.5
-     - 208.0 and 274.0
-     - 173.3 and 239.3
+     - 259.3 and 337.6
+     - 208.9 and 274.5
+     - 173.1 and 240.4
 
 Neither figure is the mean arrival, and the maximum stays below the latest
 register of the table before. Give your tree tool the mean arrival as the
@@ -525,8 +532,8 @@ To time a top on the models, use these settings at each corner.
        and 11 to 21 ps at FF.
    * - Clock pins
      - The models take an ideal edge at each clock pin. A slower edge adds to the
-       block's insertion delay, at SS about 5 ps for a 40 ps transition and
-       11 ps for the 96 ps of a BUFx4 on the pin, and about half that at FF.
+       block's insertion delay, at SS about 6 ps for a 40 ps transition and
+       11 ps for the 88 ps of a BUFx4 on the pin, and about half that at FF.
        Keep that much hold slack in hand at the inputs and setup slack at the
        outputs.
    * - Uncertainty
@@ -537,7 +544,7 @@ the models and once flat from the netlist and parasitics. Each input of the top
 is launched by a ``DFFHQNx1_ASAP7_75t_L`` through a ``BUFx4_ASAP7_75t_L``, and
 each output is captured by a ``DFFHQNx1_ASAP7_75t_L``. The table gives the range
 of the difference over the top's 2,438 port registers, on the models written
-from the final database of run p1250_eco1 of commit fae96e5, in ps. A positive
+from the final database of run p1250_eco1 of commit b9bee0d, in ps. A positive
 difference is slack that the models show and flat timing does not.
 
 .. list-table::
@@ -550,28 +557,30 @@ difference is slack that the models show and flat timing does not.
      - Paths out of the block
    * - SS
      - setup
-     - −4.10 to −1.71
-     - −5.53 to −0.51
+     - −4.08 to −1.71
+     - −5.55 to −0.51
    * - SS
      - hold
-     - 2.14 to 5.76
-     - 0.05 to 4.49
+     - 2.14 to 5.63
+     - 0.05 to 4.50
    * - FF
      - setup
-     - −3.21 to −0.86
-     - −8.13 to −0.48
+     - −3.20 to −0.86
+     - −8.15 to −0.50
    * - FF
      - hold
-     - 1.02 to 3.09
-     - 0.22 to 3.34
+     - 1.00 to 3.09
+     - 0.24 to 3.34
 
-The models never show more setup slack than flat timing, and at most 5.76 ps
+The models never show more setup slack than flat timing, and at most 5.63 ps
 more hold slack. When you time on them, keep 10 ps of setup and 10 ps of hold
 in hand at every path into or out of the block, the margins that the check
 holds the models to, or time the two copies flat. A driver weaker than a BUFx4
 costs setup slack that the models do not show. Launched straight from a
 ``DFFHQNx1_ASAP7_75t_L``, ``emu_in_data[103]``, whose pin carries 7.6 fF inside
-the block, has 14.8 ps less setup slack at SS than the models show.
+the block, has 14.8 ps less setup slack at SS than the models show. That
+figure is from the models of release 1.0's final database (run p1250 of commit
+523b1a9) and has not been measured again on this run.
 
 Port budgets
 ============
@@ -798,8 +807,8 @@ normal operation.
 
 In shift each controller passes scan_clk, and the root gates (test enable
 ``test_mode``) and the bank gates (test enable ``scan_en``) are transparent, so
-scan_clk reaches every scan flop. At SS in run p1250_eco1 of commit fae96e5 it
-arrives 321.3 ps to 479.9 ps after the ``scan_clk`` pin. In capture each
+scan_clk reaches every scan flop. At SS in run p1250_eco1 of commit b9bee0d it
+arrives 325.3 ps to 485.2 ps after the ``scan_clk`` pin. In capture each
 controller passes two pulses of its own functional clock at the functional
 rate, so your PLL, host link PHY and APB clock must run. Each controller starts
 its pulses from its own synchronizer after scan_en falls, so the pulses of the
@@ -838,7 +847,7 @@ scan flops are SDFH cells, whose only output is inverted, so a chain of odd
 length delivers its input inverted at ``scan_out``. The clock controllers' own
 flops are in no chain, and neither are the twelve register files, so ATPG must
 treat the register files' read data as unknown. The table is from the chain
-check on the final database of run p1250_eco1 of commit fae96e5.
+check on the final database of run p1250_eco1 of commit b9bee0d.
 
 .. list-table::
    :header-rows: 1
@@ -910,7 +919,7 @@ partition. Each chain starts at the pin ``scan_in[k]``, lists its flops in shift
 order, each entered at SI and left at QN, and stops at the pin ``scan_out[k]``.
 Later stages only add buffers between the flops of a chain and swap some scan
 flops for their SLVT twins under the same names, so the order holds for the
-final netlist. In run p1250_eco1 of commit fae96e5 the chain check on the final
+final netlist. In run p1250_eco1 of commit b9bee0d the chain check on the final
 database found the same first flop, last flop and length in every chain as the
 stitch step.
 
@@ -963,7 +972,7 @@ stripe. The block's own grid runs as follows.
 
 Each strap layer connects only to the next. Signals use M1 to M7 only.
 
-The figures below are from the sign-off of run p1250_eco1 of commit fae96e5 at TT
+The figures below are from the sign-off of run p1250_eco1 of commit b9bee0d at TT
 (0.70 V), with the activity of the testbench's sustained workload run.
 
 .. list-table::
@@ -974,20 +983,20 @@ The figures below are from the sign-off of run p1250_eco1 of commit fae96e5 at T
      - Value
      - Run
    * - Power at the workload, in all
-     - 62.73 mW
-     - p1250_eco1 of fae96e5
+     - 62.72 mW
+     - p1250_eco1 of b9bee0d
    * - Of which the twelve register files
      - 49.18 mW, 2.95 to 4.71 mW each
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
    * - Of which the standard cells
-     - 13.55 mW
-     - p1250_eco1 of fae96e5
+     - 13.54 mW
+     - p1250_eco1 of b9bee0d
    * - Static IR drop, VDD
      - 0.81%, 5.68 mV
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
    * - Static IR drop, VSS
      - 0.90%, 6.29 mV
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
 
 The specification's 1.5 mW per register file is not the register files' own
 figure. Their typical Liberty view gives each file 1.45 to 3.21 mW at the
@@ -1047,26 +1056,26 @@ that figure is the block's delivered idle ratio.
      - Run
    * - Standard-cell power, idle
      - 2.86 mW
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
    * - Standard-cell power, workload
-     - 19.41 mW
-     - p1250_eco1 of fae96e5
+     - 19.40 mW
+     - p1250_eco1 of b9bee0d
    * - Idle ratio
-     - 14.75%, against 15%, met
-     - p1250_eco1 of fae96e5
+     - 14.74%, against 15%, met
+     - p1250_eco1 of b9bee0d
    * - Register files, idle and workload
      - 1.55 mW and 47.79 mW
-     - p1250_eco1 of fae96e5
+     - p1250_eco1 of b9bee0d
 
 Most of the idle power is in the clock buffers that still toggle with every
 bank gate closed: 1.30 mW of switching and internal power, of which 0.65 mW in
-BUFx12 cells. The flops take 0.48 mW, the hold buffers 0.32 mW, the port
+BUFx12 cells. The flops take 0.48 mW, the hold buffers 0.33 mW, the port
 buffers 0.24 mW and the clock gates 0.16 mW, and leakage adds 0.34 mW
 (``make idle_breakdown`` on the same idle run).
 
-The sign-off's figures at the workload, 13.55 mW for the standard cells and
+The sign-off's figures at the workload, 13.54 mW for the standard cells and
 31.18 mW for the register files before the added 1.5 mW each, come from a
-different window of activity, 7,646.4 ns long, than the ratio's 19.41 mW and
+different window of activity, 7,646.4 ns long, than the ratio's 19.40 mW and
 47.79 mW. For your standby budget, count the idle standard-cell power, 2.86 mW,
 and the register files' idle power, 1.55 mW from their typical view, or
 19.55 mW with the specification's 1.5 mW added to each file as the sign-off
