@@ -478,4 +478,5 @@ Implementation
      - Bench run gates, which fails on release 1.0 and passes on ECO 1's
        patched RTL, its synthesis and its final netlist, with the
        equivalence check of that netlist against the patched synthesis, in
-       run p1250_eco1 of commit fae96e5
+       run p1250_eco1 of commit b9bee0d (release 1.1, made in one piece; first
+       in run p1250_eco1 of commit fae96e5)

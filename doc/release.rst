@@ -5,12 +5,15 @@ Horsforth-ERB releases
 Release 1.1
 ===========
 
-Release 1.1 is commit fae96e5 of the repository. It corrects design fault I14
-of release 1.0 by a functional ECO on release 1.0's own final database, mends
-release 1.0's V1.S.2 marker in the same ECO, and hands off early and late timing
-models that a chip top can time hold on. Every figure in this part is from run
-p1250_eco1 of commit fae96e5 unless its row says otherwise. The records are in
-``runs/signoff_fae96e5.txt`` and ``runs/release_fae96e5.txt``.
+Release 1.1 is commit b9bee0d of the repository. It corrects design fault I14
+of release 1.0 by a functional ECO on release 1.0's final database, rebuilt,
+mends release 1.0's V1.S.2 marker in the same ECO, and hands off early and late
+timing models that a chip top can time hold on. Every figure in this part is
+from run p1250_eco1 of commit b9bee0d, ``make release`` in one piece from a
+clean checkout with an empty build folder, unless its row says otherwise. The
+records are in ``runs/signoff_b9bee0d.txt`` and ``runs/release_b9bee0d.txt``.
+Commit b9bee0d builds from the same files as fae96e5, the commit of the
+release's first run, and adds only records and documents.
 
 What changed
 ------------
@@ -29,7 +32,7 @@ What changed
        that copy with the unchanged synthesis script.
    * - Layout
      - ECO 1 (``eco/eco1.tcl``) works on the base's final database, which is
-       release 1.0's. It finds the access check by query, from the gate-state
+       release 1.0's rebuilt. It finds the access check by query, from the gate-state
        and clock-on registers through buffers and inverters to the one pin
        whose logic reaches the access state, and adds one OR2x2 for each domain
        on the sites of a fill cell next to that pin. Every other cell stays
@@ -66,7 +69,7 @@ placement unchanged. The goals are the configuration's own targets.
 
    * - Figure
      - Goal
-     - Run p1250_eco1
+     - Run p1250_eco1 of b9bee0d
    * - Cells added (``cells_added``)
      - at most 2, the patch's two substitutions
      - 2, ``eco1_core_access_on`` and ``eco1_host_access_on``, both
@@ -77,27 +80,27 @@ placement unchanged. The goals are the configuration's own targets.
        and swapped no cell
    * - Nets routed again (``nets_rerouted``)
      - at most 100
-     - 62: the 9 that ECO 1 took off (the two gates' 6, the 2 at the DRC site
-       and one scan enable net, below) and 53 that the detailed router ripped up
-       to clear the markers of its first pass
+     - 53: the 10 that ECO 1 took off (the two gates' 6, the 2 at the DRC site
+       and two nets of pins without an access point, below) and 43 that the
+       detailed router ripped up to clear the markers of its first pass
    * - Flops, scan chains, pins
      - unchanged
      - no flop added; the scan check and the shift simulation pass on the
        final database with the base's 32 chains
    * - Router markers
      - 0
-     - 123, 52, 41, 2 and 0 after the detailed router's five passes, 20
-       minutes and 30.9 GB at its peak
+     - 125, 43, 38 and 0 after the detailed router's four passes, 22
+       minutes and 30.1 GB at its peak
    * - Setup through the new gates, SS
      - 0 ps
-     - +8,752.2 ps at the worst input, in func, shift and capture mode
+     - +8,746.9 ps at the worst input, in func, shift and capture mode
        (pclk paths of 10 ns)
    * - Hold through the new gates, FF
      - 0 ps
-     - +73.1 ps at the worst input, in every mode
+     - +71.4 ps at the worst input, in every mode
 
-The paths are in ``runs/eco1_paths_fae96e5.txt``, and the stage's report and
-router passes in ``runs/eco1_stage_fae96e5.txt``.
+The paths are in ``runs/eco1_paths_b9bee0d.txt``, and the stage's report and
+router passes in ``runs/eco1_stage_b9bee0d.txt``.
 
 Release 1.1 against release 1.0
 -------------------------------
@@ -130,23 +133,23 @@ Release 1.1 against release 1.0
      - 17 of 17; run gates, written after the release, fails
    * - Mutants killed, all and control
      - 26 of 30, 14 of 20
-     - 28 of 30, 18 of 20
+     - 28 of 30, 17 of 20
      - 28 of 30, 17 of 20
    * - Setup slack, all modes and corners
      - 0 ps
-     - +14.8 ps at SS
+     - +20.8 ps at SS
      - +14.7 ps at SS
    * - Hold slack, all modes and corners
      - 0 ps
-     - +8.6 ps at FF
+     - +8.0 ps at FF
      - +7.8 ps at FF
    * - Clock insertion delay, clk_core, clk_host, pclk, SS in shift mode
      - 350 ps
-     - 342.3, 321.3 and 229.3 ps
+     - 345.5, 321.4 and 230.1 ps
      - 342.6, 321.2 and 231.3 ps
    * - Clock skew, clk_core, clk_host, pclk, SS
      - 80 ps
-     - 71.1, 68.5 and 42.9 ps
+     - 74.7, 68.9 and 41.3 ps
      - 71.6, 68.3 and 44.7 ps
    * - Static IR drop
      - 2% per rail
@@ -158,32 +161,47 @@ Release 1.1 against release 1.0
      - one V1.S.2 marker at (124.69, 49.51) um, with seeds 4 and 7
    * - Power at the workload, TT
      - a figure
-     - 62.73 mW, 49.18 mW of it the register files
+     - 62.72 mW, 49.18 mW of it the register files
      - 62.73 mW, 49.18 mW of it the register files
    * - Idle standard-cell power
      - at most 15%
-     - 14.75%, 2.86 of 19.41 mW
+     - 14.74%, 2.86 of 19.40 mW
      - 14.78%, 2.86 of 19.36 mW
    * - Standard cells, SLVT share
      - about 50,000; at most 28%
-     - 85,358; 4.63%
+     - 85,316; 4.64%
      - 85,356; 4.6%
    * - Timing abstract against flat timing, SS and FF
      - release 1.1: within 10 ps; release 1.0: 50 ps setup, 35 ps hold
-     - setup -8.13 to -0.48 ps, hold +0.05 to +5.76 ps
+     - setup -8.15 to -0.50 ps, hold +0.05 to +5.63 ps
      - setup up to +49.66 ps and hold up to +29.33 ps at SS
 
-The idle ratio's workload figures moved, from 19.36 to 19.41 mW for the
+The idle ratio's workload figures moved, from 19.36 to 19.40 mW for the
 standard cells and from 46.55 to 47.79 mW for the register files, while the
 idle run's stayed at 2.86 mW; the cause was not looked into. The sign-off's
-power, from its own window of the workload run, moved by 0.001 mW.
+power, from its own window of the workload run, moved by 0.01 mW.
+
+Release 1.1's base is release 1.0's flow rebuilt, not release 1.0's database:
+on this machine its repair stage's database differed from release 1.0's own
+build in 3 bytes, one instance's record, and routing and the later stages went
+their own way from there. The base has 85,314 standard cells against 85,356,
+setup +20.8 ps at SS against +14.7 ps, and hold +8.1 ps at FF against +7.8 ps;
+its sign-off stands OPEN on the rows of design fault I14 alone, with its
+figures within the record check of release 1.0's. In the control set
+the sign-off command counted 18 of 20 mutants killed in the release's first run
+(fae96e5) and 17 of 20 in this one: mutant 99, which its equivalence proof
+settled in the first run, is a survivor in this one, on the same patched RTL;
+the cause was not looked into. The project's module proof settles 99
+(runs/mutant_survivors.rst), and both runs pass the bar of 14.
 
 DRC review draws
 ----------------
 
 Beside the sign-off's default draw of 56 of the die's 280 DRC windows,
 ``make ECO=eco1 drc_draws`` ran ``signoff run signoff/erb_eco1.toml --only drc
---seed N`` for N = 2 to 11, each with its own output folder, on ECO 1's GDS.
+--seed N`` for N = 2 to 11, each with its own output folder, on ECO 1's GDS of
+run p1250_eco1 of b9bee0d, after ``make release`` and alone. They passed on the
+GDS of the release's first run (fae96e5) too.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +256,7 @@ Building it
 -----------
 
 ``make signoff`` from a clean checkout builds everything: the base's flow to
-its final database and GDS, which is release 1.0's, then ECO 1's routed
+its final database and GDS, release 1.0's rebuilt, then ECO 1's routed
 database alone, since a detailed route of this block takes about 30 GB of
 memory, then the base's sign-off beside the rest of ECO 1 (its timing ECO and
 final stages, GDS, views and path report), and last ECO 1's sign-off beside the
@@ -275,19 +293,25 @@ bars, ``signoff run signoff/erb_eco1.toml --release``.
 
 If the detailed router stops on a pin without an access point (DRT-1231), the
 ECO stage lists the pin in ``eco1_access_pins.txt`` in its run folder, takes
-that pin's net off too, and starts again, up to eight times. On this database it
-stopped once, on the scan enable of a replay stamp register far from the
-changes, and routed on the second attempt.
+that pin's net off too, and starts again, up to eight times. In run p1250_eco1
+of b9bee0d it stopped once, on two pins far from the changes (the scan input of
+a replay ring's write data register and the data input of a capture entry
+register), and routed on the second attempt. In the release's first run, on
+another routing of the base, it stopped once on the scan enable of a replay
+stamp register.
 
-A rebuild of the base from a clean checkout of commit 809548f repeated release
-1.0's database on this machine through global routing, byte for byte, and its
-detailed router gave the same marker counts pass for pass until it was killed
-for memory in its eighth pass, beside other runs. The routed database and the
-later stages of release 1.1's base were then copied from release 1.0's own
-build, so release 1.1's run is not ``make signoff`` in one piece from an empty
-build folder. On another machine a rebuild gives the same verdict, not the
-same database, so ECO 1 finds its cells by query and stops with an error when
-the netlist is not as the patch expects.
+Run p1250_eco1 of b9bee0d is ``make release`` in one piece from a clean
+checkout with an empty build folder, on a 15-core machine with 47 GB of memory:
+4 hours 20 minutes to the end of ``make signoff`` (the base's detailed route
+stage 68 minutes, ECO 1's stage 46), and 4 hours 59 minutes with the release
+bars. A rebuild does not repeat
+the database exactly, even on the same machine: this run's base matched
+release 1.0's own build byte for byte through the scan stage and the clock
+tree, and differed from its repair stage on. So ECO 1 finds its cells by query
+and stops with an error when the netlist is not as the patch expects; on this
+rebuild it found the same gate and placed the two OR2x2 on the same sites as on
+release 1.0's own database. What repeats is the verdict and the figures within
+the record check.
 
 What is open in release 1.1
 ---------------------------
@@ -298,14 +322,6 @@ What is open in release 1.1
 
    * - Item
      - Why it is open
-   * - The run is not one clean piece
-     - The base's flow ran from a clean checkout and matched release 1.0's
-       database byte for byte through global routing, but its detailed route
-       was killed for memory beside other runs. Its routed database and later
-       stages were copied from release 1.0's own build, and ECO 1's
-       sign-off ran after two fixes of its path report and one change of a
-       goal's bound (runs/runs.rst). A ``make signoff`` in one piece from an
-       empty build folder is still to be run.
    * - The abstract's driver assumption
      - The models hold within 10 ps only for inputs driven by a
        ``BUFx4_ASAP7_75t_L`` or a stronger cell. Launched straight from a
@@ -314,13 +330,13 @@ What is open in release 1.1
        take an ideal clock edge, and the TT models are written but not checked
        against flat timing.
    * - ECO 1's detailed route
-     - The router loads the whole block, about 30 GB, and stopped once on a
-       pin without an access point on a net that the ECO did not touch
-       (DRT-1231), which the stage works round by routing that net again too.
-       It then ripped up 53 neighbouring nets to clear its first pass's 123
+     - The router loads the whole block, about 30 GB, and stopped once on
+       pins without an access point on nets that the ECO did not touch
+       (DRT-1231), which the stage works round by routing those nets again too.
+       It then ripped up 43 neighbouring nets to clear its first pass's 125
        markers.
    * - Items of release 1.0
-     - The three surviving mutants, the idle ratio's margin (0.25 points),
+     - The three surviving mutants, the idle ratio's margin (0.26 points),
        the clock trunk's routing, a host reset and the core reader, the clock
        pin slew and the register files stand as release 1.0's notes below
        give them.

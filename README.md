@@ -10,10 +10,10 @@ files, and an APB slave on pclk holds limits, enables, start counts and event co
 SystemVerilog, implemented in ASAP7 with the project's own Yosys and OpenROAD Tcl flow, as one flat
 level named `erb`.
 
-![Final layout of erb by unit, run p1250_eco1 of commit fae96e5](runs/final_units_fae96e5.png)
+![Final layout of erb by unit, run p1250_eco1 of commit b9bee0d](runs/final_units_b9bee0d.png)
 
-Final database of run p1250_eco1 of commit fae96e5, release 1.1, standard cells coloured by unit (colour
-key in [runs/final_units_fae96e5.txt](runs/final_units_fae96e5.txt)): twelve register file macros in one
+Final database of run p1250_eco1 of commit b9bee0d, release 1.1, standard cells coloured by unit (colour
+key in [runs/final_units_b9bee0d.txt](runs/final_units_b9bee0d.txt)): twelve register file macros in one
 row across the middle, ingress and drain to the north, the replay slices, the capture queues and the
 merge to the south. ECO 1's two gates stand at (55.5, 77.0) and (55.5, 78.0) um, among the register
 unit's cells. Cells with a synthesis name take the unit of most of their neighbours, so the borders
@@ -24,30 +24,29 @@ below its controller [runs/clock_tree_523b1a9.png](runs/clock_tree_523b1a9.png) 
 
 ## Status
 
-**Release 1.1 is commit fae96e5**, built by run p1250_eco1 of that commit. It is ECO 1, which corrects
-design fault I14 of release 1.0 on release 1.0's own final database, mends release 1.0's V1.S.2 marker,
-and hands off early and late timing models per corner. On ECO 1's database the sign-off command gave
-**SIGNOFF PASS** (30 checks, the lock and the frozen check among them) and all 16 of the project's own
-checks passed; the release bars (`signoff run signoff/erb_eco1.toml --release`) gave **SIGNOFF PASS**
-(the same 30 checks); the ten further DRC draws (seeds 2 to 11) all passed. The base, release 1.0's database under `signoff/erb.toml`, stands **SIGNOFF OPEN** with
-only the rows of design fault I14 on [signoff/pending](signoff/pending). The records are
-[runs/signoff_fae96e5.txt](runs/signoff_fae96e5.txt), [runs/release_fae96e5.txt](runs/release_fae96e5.txt)
-and [runs/eco1_stage_fae96e5.txt](runs/eco1_stage_fae96e5.txt); the release notes are
+**Release 1.1 is commit b9bee0d**, built by run p1250_eco1 of that commit: `make release` in one piece
+from a clean checkout with an empty build folder, on this machine, with no other run beside its routes. It is ECO 1,
+which corrects design fault I14 of release 1.0 on release 1.0's final database, rebuilt, mends release
+1.0's V1.S.2 marker, and hands off early and late timing models per corner. In `make signoff` the
+sign-off command gave **SIGNOFF PASS** on ECO 1's database (30 checks, the lock and the frozen check
+among them) and all 16 of the project's own checks passed; the release bars (`signoff run
+signoff/erb_eco1.toml --release`) gave **SIGNOFF PASS** (the same 30 checks); the ten further DRC draws (seeds 2 to 11) all passed, run after it.
+The base, release 1.0's flow under `signoff/erb.toml`, stands **SIGNOFF OPEN** with only the rows of
+design fault I14 on [signoff/pending](signoff/pending). The records are
+[runs/signoff_b9bee0d.txt](runs/signoff_b9bee0d.txt), [runs/release_b9bee0d.txt](runs/release_b9bee0d.txt)
+and [runs/eco1_stage_b9bee0d.txt](runs/eco1_stage_b9bee0d.txt); the release notes are
 [doc/release.rst](doc/release.rst), and the chip team's user guide is [doc/integration.rst](doc/integration.rst).
 
-This run is not `make signoff` in one piece from an empty build folder. The base's flow ran from a clean
-checkout, and every database through global routing came out byte for byte release 1.0's, but its
-detailed route was killed for memory in its eighth pass beside other runs; the routed database and the
-stages after it were copied from release 1.0's own build (run p1250 of 523b1a9), and the rest, ECO 1
-and both sign-offs, ran in that build folder. `make signoff`'s first pass stopped at ECO 1's path
-report, whose two faults e0fd7f3 and e059830 mend; ECO 1's sign-off and own checks then ran at
-e059830. That sign-off missed one of the configuration's own goals, 62 nets routed again against a
-bound of 40 set before any route, and commit fae96e5 bounds it at 100 with the reason; the sign-off
-command then ran again at fae96e5 on the same files (runs/runs.rst).
+Commit b9bee0d builds from the same files as fae96e5, whose run first signed ECO 1 off but was not one
+piece (its base's routed database was copied from release 1.0's build after a route killed for memory;
+runs/runs.rst keeps its record). A rebuild does not repeat the database exactly: this run's base
+matched release 1.0's own build byte for byte through the clock tree stage and went its own way from
+the repair stage on (85,314 cells against 85,356, setup +20.8 against +14.7 ps), and ECO 1 found its
+gate by query and put its two cells on the same sites.
 
 ECO 1 (`make eco1`) adds two OR2x2 gates, one a domain, on the sites of two fill cells next to the
-register unit's access check, routes 9 nets again and moves no cell; the clock tree, the scan chains
-and the pins are those of release 1.0. Release 1.0 (commit 523b1a9) is described in
+register unit's access check, routes again the 10 nets that it takes off (53 with the router's
+rip-ups) and moves no cell; the clock tree, the scan chains and the pins are those of its base. Release 1.0 (commit 523b1a9) is described in
 [doc/release.rst](doc/release.rst) too.
 
 The flow takes the RTL through synthesis, floorplan, placement, scan stitching, the clock tree, repair
@@ -59,36 +58,36 @@ own checks on ECO 1.
 The respin of the fixed RTL (run p1250 of db078a4, runs/signoff_db078a4.txt) failed the sign-off's
 routing check with 7 router markers and missed the clk_core skew limit; it is not part of release 1.1.
 
-Unless a row says otherwise, a figure below is from run p1250_eco1 of commit fae96e5.
+Unless a row says otherwise, a figure below is from run p1250_eco1 of commit b9bee0d, `make release` in one piece.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Ingest throughput | 2.0 records per host cycle | 2.000 | sign-off bench |
 | Capture throughput | 2.0 responses per core cycle | 2.000 | sign-off bench |
 | Bench, gate-level runs, equivalence, RTL match, crossings, structure, routing, LVS, power | pass | pass, on ECO 1's patched RTL, its synthesis and its final netlist; bench 18 of 18 runs, gate-level 24 of 24 | sign-off |
-| ECO 1 against release 1.0's database | ports, pins, pin order, outline, clock tree and placement kept; 2 cells added, 0 moved, at most 100 nets routed again | all kept; 2 OR2x2 added, 0 moved, removed or resized; 62 nets routed again (9 taken off by the ECO) | sign-off frozen check and goals |
+| ECO 1 against its base, release 1.0 rebuilt | ports, pins, pin order, outline, clock tree and placement kept; 2 cells added, 0 moved, at most 100 nets routed again | all kept; 2 OR2x2 added, 0 moved, removed or resized; 53 nets routed again (10 taken off by the ECO) | sign-off frozen check and goals |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%); survivors 3, 24 and 91 stay open (runs/mutant_survivors.rst) | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%); survivors 3, 24 and 91 stay open, and 96 and 99 are settled by module proofs (runs/mutant_survivors.rst) | sign-off |
 | Placed setup at SS, clk_core / clk_host (func and capture) | no worse than -62 / -50 ps | +46.3 / +1.5 ps | run p1250 on commit 4b24cac (RTL before the gating) |
 | Outline | die area 26,381.0 to 26,382.5 um2, frozen | 191.214 x 137.970 um (26,381.8 um2); starting utilization 53.1% on the gated RTL | floorplan check, sign-off goals |
 | Scan chains | at most 32, one domain each, balanced | 32: 24 x 462..463, 6 x 730..731, 2 x 230; shift simulation passes on the final database | `make ECO=eco1 scan_check_final scan_sim_final` |
 | Global route overflow | 0 | 0 | base's global route |
-| Detailed route markers | 0 | 0; ECO 1's router passes left 123, 52, 41, 2 and 0 | ECO 1's stage |
-| Setup slack, all modes and corners | 0 ps | +14.8 ps (SS); paths through ECO 1's gates +8,752.2 ps | sign-off, runs/eco1_paths_fae96e5.txt |
-| Hold slack, all modes and corners | 0 ps | +8.6 ps (FF); paths through ECO 1's gates +73.1 ps | sign-off, runs/eco1_paths_fae96e5.txt |
+| Detailed route markers | 0 | 0; ECO 1's router passes left 125, 43, 38 and 0 | ECO 1's stage |
+| Setup slack, all modes and corners | 0 ps | +20.8 ps (SS); paths through ECO 1's gates +8,746.9 ps | sign-off, runs/eco1_paths_b9bee0d.txt |
+| Hold slack, all modes and corners | 0 ps | +8.0 ps (FF); paths through ECO 1's gates +71.4 ps | sign-off, runs/eco1_paths_b9bee0d.txt |
 | Slew, capacitance, fanout | Liberty's limits | no miss | sign-off |
-| Clock pin slew at TT | 60 ps (kit) | 40.2 ps | sign-off |
-| Insertion delay, worst over modes and corners, clk_core / clk_host / pclk | 350 ps | 342.3 / 321.3 / 229.3 ps (SS, shift); all 27 cases met | `make ECO=eco1 clock_report_final`, extracted wires |
-| Skew, worst over modes and corners, clk_core / clk_host / pclk | 80 ps | 71.1 / 68.5 / 42.9 ps (SS) | `make ECO=eco1 clock_report_final`, extracted wires |
+| Clock pin slew at TT | 60 ps (kit) | 42.5 ps | sign-off |
+| Insertion delay, worst over modes and corners, clk_core / clk_host / pclk | 350 ps | 345.5 / 321.4 / 230.1 ps (SS, shift); all 27 cases met | `make ECO=eco1 clock_report_final`, extracted wires |
+| Skew, worst over modes and corners, clk_core / clk_host / pclk | 80 ps | 74.7 / 68.9 / 41.3 ps (SS) | `make ECO=eco1 clock_report_final`, extracted wires |
 | Static IR drop | 2% per rail | 0.90% | sign-off |
 | DRC (kit deck) | none | none, on the default draw and on ten further draws (seeds 2 to 11), where release 1.0 had one V1.S.2 marker at (124.69, 49.51) um with seeds 4 and 7 | sign-off, `make ECO=eco1 drc_draws` |
-| Timing abstract against flat timing, SS and FF | within 10 ps | setup -8.13 to -0.48 ps, hold +0.05 to +5.76 ps (release 1.0's single models: up to +49.7 and +29.3 ps) | `make ECO=eco1 abstract_check` |
-| Power at the workload | (figure) | 62.73 mW, of which 49.18 mW the register files (an estimate: typical view only) | sign-off |
-| Standard cells (no taps or fill) | about 50,000 | 85,358 at the end | flow reports |
-| SLVT share | at most 28% of cells | 4.63% (3,956 of 85,358 cells) | `make ECO=eco1 slvt_share` |
+| Timing abstract against flat timing, SS and FF | within 10 ps | setup -8.15 to -0.50 ps, hold +0.05 to +5.63 ps (release 1.0's single models: up to +49.7 and +29.3 ps) | `make ECO=eco1 abstract_check` |
+| Power at the workload | (figure) | 62.72 mW, of which 49.18 mW the register files (an estimate: typical view only) | sign-off |
+| Standard cells (no taps or fill) | about 50,000 | 85,316 at the end | flow reports |
+| SLVT share | at most 28% of cells | 4.64% (3,956 of 85,316 cells) | `make ECO=eco1 slvt_share` |
 | Clock controller pulse widths | no runt, two capture pulses | pass | `make clock_bench` |
 | No control output unknown after reset | none | none, on ECO 1's patched RTL | `make ECO=eco1 xcheck` (own check of this run) |
-| Idle standard-cell power | at most 15% of full load | 14.75% (2.86 of 19.41 mW at TT) | `make ECO=eco1 idle_ratio` on the final netlist and extracted wires (design review I11) |
+| Idle standard-cell power | at most 15% of full load | 14.74% (2.86 of 19.40 mW at TT) | `make ECO=eco1 idle_ratio` on the final netlist and extracted wires (design review I11) |
 
 ## RTL freeze
 
@@ -120,9 +119,6 @@ pass about 7,700 were hold buffers, most of them on the register files' input pi
 signoff/pending holds only the base's rows of design fault I14 (bench run gates, and the gate-level,
 coverage and mutant runs that need it to pass), each naming ECO 1, which corrects it. ECO 1's own
 configuration has no pending row.
-- Release 1.1's run is not `make signoff` in one piece from an empty build folder (see Status): the
-  base's routed database was copied from release 1.0's build after this build's detailed route was
-  killed for memory, and ECO 1's sign-off ran after the path report was mended.
 - Three of the five mutant survivors of the gated RTL stay open. Mutant 91 is proved equal on the
   ring only under the assumption that a stop lasts two read clock edges, which a hold cut by the core
   root gate can break, the proof of 24 on the register unit does not close, and 3 needs a guarantee
@@ -134,7 +130,11 @@ configuration has no pending row.
 - Bench run overlap kills mutants 3 and 91, but only by clearing a clock-on bit during the restart
   after a reset, which the interface specification forbids, so it is not among the sign-off's runs
   (runs/mutant_survivors.rst).
-- The idle ratio has 0.25 points to spare (14.75% against 15%).
+- In the control set of mutants the sign-off command counted 17 of 20 in this run and 18 of 20 in the
+  release's first run on the same patched RTL: its own equivalence proof settled mutant 99 there and
+  not here, for a cause not looked into (the project's module proof settles 99).
+- The idle ratio has 0.26 points to spare (14.74% against 15%), and clk_core's insertion at SS in shift
+  4.5 ps (345.5 ps against 350 ps).
 - The flow's own timing ECO stage mends setup only by swapping cells to their SLVT twins. ECO 1's
   detailed route loads the whole block (about 30 GB) and first stops on a scan-enable pin without an
   access point (DRT-1231), which the stage works round by routing that net again too.
@@ -157,7 +157,7 @@ rumur for the protocol models (`apt-get install rumur`). The ASAP7 platform is r
 | Command | What it does |
 |---|---|
 | `make ci` | **The test command**: bench, mutants and lock checks of the base (which stands OPEN on design fault I14) and of ECO 1's patched copy of the RTL, the flow through placement and scan stitching, `signoff run --early` on the placed database with its chains, the floorplan check, the clock controller bench and the four-state reset run, each with its failure test |
-| `make synth`, `floorplan`, `place`, `scan_stitch`, `cts`, `repair`, `global_route`, `route`, `reroute`, `eco`, `final` | the base flow stage by stage, each saving a database under `build/flow/p1250/`; `reroute` routes again the sign-off DRC sites listed in flow/reroute_sites.txt (none in the base, which is release 1.0's database; ECO 1 has its own list, eco/reroute_sites.txt) |
+| `make synth`, `floorplan`, `place`, `scan_stitch`, `cts`, `repair`, `global_route`, `route`, `reroute`, `eco`, `final` | the base flow stage by stage, each saving a database under `build/flow/p1250/`; `reroute` routes again the sign-off DRC sites listed in flow/reroute_sites.txt (none in the base, which is release 1.0's flow; ECO 1 has its own list, eco/reroute_sites.txt) |
 | `make idle_breakdown` | the idle run's power on the final netlist by class of cell (a report, no check) |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, early and late Liberty models per corner (`erb_CORNER_min.lib`, `erb_CORNER_max.lib`) with their model SDC, and release 1.0's single Liberty model per corner |
 | `make eco1` | ECO 1 on the base's final database: the patched copy of the RTL and its synthesis, the ECO stage (`eco/eco1.tcl`), the flow's timing ECO and final stages, the GDS, the views and the paths through the new gates, all in `build/flow/p1250_eco1/` |
