@@ -582,6 +582,65 @@ proc shrink_light_balancing_buffers {master_name max_loads} {
   puts "Light balancing buffers swapped to $master_name: $swapped"
 }
 
+# Size each leaf buffer of the built tree to its load: swap a buffer whose loads are all clock sinks to the
+# smaller cell where every load's slew stays within the limit and the buffer's output comes at most
+# delay_limit ps later. The builder puts its largest buffer at every leaf, and the leaves carry most of the
+# tree's internal power; the balancing that follows takes up the added delay. All leaves are swapped at once
+# and timed once, and those that break a limit go back.
+proc size_leaf_buffers {large_name small_name slew_limit delay_limit} {
+  set block [ord::get_db_block]
+  set large [[ord::get_db] findMaster $large_name]
+  set small [[ord::get_db] findMaster $small_name]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $large || ![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[is_tree_buffer [$iterm getInst]]} {
+        set loads {}
+        break
+      }
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    # A leaf that no functional clock reaches, such as scan_clk's own, keeps its cell
+    if {[llength $loads] && ![catch {pin_arrival $inst Y} before]} {
+      lappend leaves $inst $loads $before
+    }
+  }
+  foreach {inst loads before} $leaves {
+    $inst swapMaster $small
+  }
+  set swapped 0
+  set kept 0
+  set reverted {}
+  foreach {inst loads before} $leaves {
+    set later [expr {[pin_arrival $inst Y] - $before}]
+    set slew 0
+    foreach load $loads {
+      set slew [expr {max($slew, [get_property [get_pins $load] slew_max])}]
+    }
+    if {$later > $delay_limit || $slew > $slew_limit} {
+      lappend reverted $inst
+    } else {
+      incr swapped
+    }
+  }
+  foreach inst $reverted {
+    $inst swapMaster $large
+  }
+  estimate_parasitics -placement
+  puts "Leaf buffers sized to their load: $swapped swapped to $small_name, [llength $reverted] kept as $large_name"
+}
+
 # Find a domain's controller gate: the first clock gate past the port and its buffers
 proc domain_controller {port} {
   set pending [list [[ord::get_db_block] findNet $port]]
@@ -837,9 +896,14 @@ proc upsize_wide_gates {limit master} {
 # Put a buffer back where one was taken out, driving the same loads
 proc restore_buffer {undo name} {
   lassign $undo master location input loads
+  insert_clock_buffer $master $name ${name}_net $input $loads $location
+}
+
+# Put a clock buffer at a location, fed from the input net, with the loads moved onto its new output net
+proc insert_clock_buffer {master name net_name input loads location} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
+  set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -849,6 +913,7 @@ proc restore_buffer {undo name} {
   }
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
+  return $inst
 }
 
 # stays inside the skew target, until the insertion delay meets its target
@@ -1159,18 +1224,7 @@ proc isolate_free_branches {} {
 
     # Move every load but the root gate onto the new buffer, placed at the driver in its fence
     set source [$driver getInst]
-    set buffer [odb::dbInst_create $block $master free_branch_buffer_$count]
-    set output [odb::dbNet_create $block free_branch_$count]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach load $others {
-      $load disconnect
-      $load connect $output
-    }
-    lassign [$source getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [insert_clock_buffer $master free_branch_buffer_$count free_branch_$count $net $others [$source getLocation]]
     if {[$source getGroup] ne "NULL"} {
       [$source getGroup] addInst $buffer
     }
@@ -1191,6 +1245,7 @@ foreach gate [$block getInsts] {
 # Behind a long trunk wire and a pad cell, the earliest registers of run p1250 of 1d2cd24 arrived up to 26 ps
 # before the placement estimate once extracted, since the router takes long clock nets to the upper layers.
 split_slow_nets slow_wires $clock_wire_delay $clock_leaf_passes
+size_leaf_buffers $clock_sink_buffer $clock_leaf_small $clock_leaf_slew $clock_leaf_delay
 upsize_wide_gates $wide_gate_span $root_gate_master
 delay_cell_chains $clock_delay_cells
 shrink_light_balancing_buffers $clock_light_buffer 2

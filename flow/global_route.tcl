@@ -4,7 +4,7 @@ set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
 
 # Repair on the global routes: slew and capacitance margins in percent, setup and hold margins in ps
-set route_slew_margin 30
+set route_slew_margin 40
 set route_cap_margin 10
 set route_setup_margin 25
 # The hold margin is the tree stage's, measured on the placement estimate (settings.tcl)
@@ -26,9 +26,11 @@ set_global_routing_layer_adjustment [join $route_layers -] $layer_adjustment
 global_route -allow_congestion -verbose
 
 # Repair slew and capacitance on the global routes, with the test controls free, and route the changed nets again
-# The extracted wires give the far loads of long nets up to 1.5 times the slew of the global routes, so
-# the repair aims that far below the limit. A second pass takes the nets that the first one's legalization
-# and new routes made longer.
+# The extracted wires give the far loads of long nets up to 1.67 times the slew of the global routes: on
+# run p1250 of 20b0131, net4834 (one BUFx5, 12 loads over 111 um) read 204 ps on the global routes and
+# 337 ps extracted, with 35% more wire capacitance, and the 30% margin that the repair had then left it
+# over the 320 ps limit. The repair aims 40% below the limit, which that ratio takes to 307 ps. A second
+# pass takes the nets that the first one's legalization and new routes made longer.
 unset_case_analysis [get_ports {test_mode scan_en}]
 foreach pass {1 2} {
   estimate_parasitics -global_routing

@@ -123,6 +123,14 @@ set clock_leaf_slew 35
 set clock_leaf_passes 4
 # Wire delay in ps from a tree buffer to any of its loads above which its net is split
 set clock_wire_delay 15
+# Leaf buffers whose loads are all clock sinks shrink to this cell where the register clock pin slew stays
+# within clock_leaf_slew and the leaf comes at most this many ps later. On run p1250 of 20b0131 the 2,507
+# builder buffers, all BUFx12, drew 5.2 mW of the sign-off power, 3.3 mW of it internal, and BUFx8 takes
+# about two thirds of BUFx12's internal energy in the kit's typical Liberty. Built on that run's placement,
+# 1,981 of 2,028 leaves shrank, the tree stage met 326.5 ps and 68.6 ps (against 328.6 and 70.6), and its
+# clock cells drew 6.18 mW against 7.12 at TT with that run's sign-off activity.
+set clock_leaf_small BUFx8_ASAP7_75t_SL
+set clock_leaf_delay 4
 # Stronger cells for the clock controllers and root gates
 set controller_sizes {ICGx1_ASAP7_75t_SL ICGx4_ASAP7_75t_SL OR2x2_ASAP7_75t_SL OR2x6_ASAP7_75t_SL}
 set insertion_limit 350
@@ -153,6 +161,9 @@ set clock_free_sizes {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 # repair on extracted wires takes the few endpoints beyond it.
 set setup_margin 40
 set hold_margin 10
+# Clock derates, early and late, under which shift mode's hold is repaired on the global routes: the
+# constraints' 0.95 and 1.05 widened by three points each for the unshared clock wires (shift_repair.tcl)
+set route_shift_clock_derate {0.92 1.08}
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing

@@ -20,6 +20,20 @@ if {$parasitics eq "global_routing"} {
 estimate_parasitics -$parasitics
 report_stage_slack ${stage_in}_before_shift shift
 
+# On the global routes, time the clock paths with a wider derate while the chains are repaired
+# The global routes' estimate misses the extracted hold slack most where the launching and capturing
+# registers hang on different branches, since the unshared clock wires are estimated. On run p1250 of
+# 20b0131 at FF in shift mode, endpoint slack moved by 0.1 ps on average (2.6 ps rms) from the global routes
+# to the extracted wires, but down by up to 15.6 ps on such paths: replay_ring[0]'s write pointer
+# synchronizer read 12.7 ps on the global routes and -2.9 ps at sign-off. Three more points of clock derate
+# on each side took every endpoint that came out under 5 ps extracted (13 of them) below the 10 ps margin,
+# while the mean change stayed small. Setup in shift mode has hundreds of ps to spare.
+if {$parasitics eq "global_routing"} {
+  lassign $route_shift_clock_derate early late
+  set_timing_derate -early -clock $early
+  set_timing_derate -late -clock $late
+}
+
 # Repair the chains' hold, and setup if any path misses it, until both meet their margins
 # One round can leave endpoints under the margin once the new buffers are legalized and, on the global
 # routes, routed: on the respin's global routes the first round left 5 scan links at -1.7 ps at FF, and
@@ -55,6 +69,11 @@ for {set round 1} {$round <= 3 && [shift_misses]} {incr round} {
   check_supplies
   estimate_parasitics -$parasitics
   report_stage_slack ${stage_in}_shift_round_$round shift
+}
+# Report with the constraints' own derates (constraints/erb_environment.sdc)
+if {$parasitics eq "global_routing"} {
+  set_timing_derate -early -clock 0.95
+  set_timing_derate -late -clock 1.05
 }
 report_stage_slack ${stage_in}_shift shift
 
