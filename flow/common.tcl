@@ -178,6 +178,17 @@ proc clock_arrival {pin clock} {
   return $latest
 }
 
+# Estimate the wires of a cell's nets again
+# swapMaster drops a swapped cell's estimated wires, so a step that swaps cells estimates them anew
+proc estimate_cell_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
+
 # Count standard cells, leaving out taps and fill
 proc count_cells {} {
   set counts [dict create cells 0 area 0.0 flops 0 scan 0 slvt 0 buffers 0 macros 0 taps 0]

@@ -1117,16 +1117,6 @@ proc free_running_buffers {port} {
   return $found
 }
 
-# Estimate the wires of a cell's nets again
-proc estimate_cell_nets {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      est::estimate_parasitic_net [get_nets [$net getName]]
-    }
-  }
-}
-
 # Shrink the free-running buffers of a domain as far as its latest clock pin and the leaf slew allow
 # In the specification's idle state only these buffers and the clock pins that they reach still toggle.
 # In the idle run of run p1250, 157 BUFx12 among them took 1.3 mW of the 2.8 mW of idle switching and

@@ -29,6 +29,63 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 read_constraints $flow_mode 1
 estimate_parasitics -placement
 
+# Give each input port whose path falls short of hold a hold cell as its port buffer
+# Every input is registered at its pin with the port budget counted from the mean clock arrival, and the
+# port registers sit 10 to 20 ps after that mean at FF, so nearly every input path falls short of hold:
+# on run p1250 of commit 7e72989, by 15.6 ps on the emulator inputs and 27 ps on the host inputs on
+# average at the tree stage. The hold repair then put a hold cell beside the port buffer of some 900
+# input bits, and the idle run's random port data toggled both cells: with the 577 port buffers next to a
+# hold cell taken out of that run's final netlist, the idle run's standard-cell power fell from 2.79 to
+# 2.48 mW. Each port buffer short of hold takes instead the smallest hold cell that brings its path's
+# hold slack to the margin, or the largest, and the hold repair adds what is still missing. A cell that
+# would cost setup slack below the margin or slew above the limit keeps the size before it.
+proc port_buffers_to_hold_cells {cells hold_margin setup_margin slew_limit} {
+  set block [ord::get_db_block]
+  set candidates 0
+  set swapped 0
+  set sizes {}
+  foreach inst [$block getInsts] {
+    if {![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]] == 0} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    sta::worst_slack_cmd min
+    set hold [get_property $pin slack_min]
+    if {$hold eq "" || $hold >= $hold_margin} {
+      continue
+    }
+    incr candidates
+    set kept [$inst getMaster]
+    foreach cell $cells {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      estimate_cell_nets $inst
+      sta::worst_slack_cmd max
+      if {[get_property $pin slack_max] < $setup_margin || [get_property $pin slew_max] > $slew_limit} {
+        break
+      }
+      set kept [$inst getMaster]
+      sta::worst_slack_cmd min
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        break
+      }
+    }
+    if {$kept ne [$inst getMaster]} {
+      $inst swapMaster $kept
+      estimate_cell_nets $inst
+    }
+    if {[lsearch -exact $cells [$kept getName]] >= 0} {
+      incr swapped
+      dict incr sizes [$kept getName]
+    }
+  }
+  sta::worst_slack_cmd max
+  puts "Port buffers short of hold: $candidates, $swapped made hold cells ([join [lmap {cell count} $sizes {format "%s %d" $cell $count}] {, }])"
+}
+
 # Repair setup and then hold in the functional and capture modes, at both corners; shift mode follows
 # in a session of its own (shift_repair.tcl)
 # The hold buffers are allowed here only, since the kit's weak cells are barred everywhere else. Hold
@@ -38,6 +95,9 @@ foreach mode {func capture} {
   read_constraints $mode 1
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {$mode eq "func"} {
+    port_buffers_to_hold_cells $hold_buffers $hold_margin $setup_margin $port_hold_cell_slew
+  }
   unset_dont_use $hold_buffers
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 40
   set_dont_use $hold_buffers

@@ -165,6 +165,11 @@ set hold_margin 10
 # constraints' 0.95 and 1.05 widened by three points each for the unshared clock wires (shift_repair.tcl)
 set route_shift_clock_derate {0.92 1.08}
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Highest slew, in ps at SS on the placement estimate, that a hold cell may give as an input port's buffer
+# (repair.tcl), a quarter of the kit's 320 ps limit, to keep the weak hold cell's load well below its
+# 23 fF limit once routed: on the tree stage of run p1250 of commit 7e72989 the slowest of the swapped
+# cells read 98.8 ps when this stood at 100
+set port_hold_cell_slew 80
 
 # Routing
 # Clock nets take the signal layers too, since the ring channels leave too few M5 and M7 tracks for the
