@@ -27,14 +27,15 @@ below its controller [runs/clock_tree_523b1a9.png](runs/clock_tree_523b1a9.png) 
 **Release 1.2 is not signed off yet.** Its flow puts design fault I14's fix in `rtl/`, signs off
 `signoff/erb.toml` as the delivered configuration, and cuts the hold buffers at their cause: release
 1.1's 17,218 hold buffers sat mostly on scan links between clock branches (runs/hold_b9bee0d.txt), so the
-chains are now stitched branch by branch and the repair aims at 10 ps of hold. The second candidate, run
-p1250 of 20b0131 (`make signoff` from a clean checkout with an empty build folder), keeps release 1.1's
-pins and outline, routes with no marker, passes 18 of 18 own checks and the DRC draws of seeds 2 to 11,
-and comes to 73,149 cells with 4,297 hold buffers. The sign-off command gives SIGNOFF FAIL on three checks:
-seven pins of one net over the slew limit at SS, by up to 17.4 ps, hold in shift mode at FF, 2.9 ps short
-at two synchronizer inputs, and the power goal, 62.839 mW against release 1.1's 62.73. The first two arise
-after the global route, where no stage repairs them yet (runs/runs.rst, section "Detailed route and
-sign-off of run p1250 of 20b0131"; runs/signoff_20b0131.txt).
+chains are now stitched branch by branch and the repair aims at 10 ps of hold. The third candidate, run
+p1250 of 7e72989 (`make signoff` from a clean checkout with an empty build folder), keeps release 1.1's
+pins and outline, routes with no marker and gives **SIGNOFF PASS** (28 checks), with 74,928 cells,
+5,603 hold buffers, 11,657 um2 of cells and 61.95 mW; the DRC draws of seeds 2 to 11 pass. One own check
+fails: the idle ratio reads 15.25% against the specification's 15%, since the smaller leaf buffers of the
+clock tree saved power in the workload alone, and the input ports' hold cells and port buffers, which the
+idle run's random port data toggles, are the largest part of the idle power left besides the free-running
+clock (runs/runs.rst, section "The idle ratio of run p1250 of 7e72989"; runs/signoff_7e72989.txt). Commit
+c7951af gives each input port short of hold a hold cell as its port buffer; its run is not yet recorded.
 The figures below are still release 1.1's, made at its commit b9bee0d, where the commands in the last
 column run; at later commits the same checks run without `ECO=eco1`.
 
