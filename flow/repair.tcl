@@ -39,9 +39,16 @@ estimate_parasitics -placement
 # 2.48 mW. Each port buffer short of hold takes instead the smallest hold cell that brings its path's
 # hold slack to the margin, or the largest, and the hold repair adds what is still missing. A cell that
 # would cost setup slack below the margin or slew above the limit keeps the size before it.
-proc port_buffers_to_hold_cells {cells hold_margin setup_margin slew_limit} {
+# A hold cell's delay follows its input transition closely, and the timing model holds each input to one
+# transition, so a port buffer at the end of a long port wire stays a buffer: on run p1250 of commit
+# c7951af, the three hold cells whose inputs read 98 to 114 ps of transition at SS, at the end of about
+# 20 fF of port wire, put the model 12.6 to 14.8 ps from flat timing, where every other input stayed
+# within 10 ps; the next slowest input read 25 ps. On that run's tree stage the three read 73 to 97 ps on
+# the placement estimate, and 26 of the 578 input port buffers read above 50 ps.
+proc port_buffers_to_hold_cells {cells hold_margin setup_margin slew_limit input_slew_limit} {
   set block [ord::get_db_block]
   set candidates 0
+  set long_wires 0
   set swapped 0
   set sizes {}
   foreach inst [$block getInsts] {
@@ -59,6 +66,11 @@ proc port_buffers_to_hold_cells {cells hold_margin setup_margin slew_limit} {
       continue
     }
     incr candidates
+    sta::worst_slack_cmd max
+    if {[get_property [get_pins [$inst getName]/A] slew_max] > $input_slew_limit} {
+      incr long_wires
+      continue
+    }
     set kept [$inst getMaster]
     foreach cell $cells {
       $inst swapMaster [[ord::get_db] findMaster $cell]
@@ -83,7 +95,7 @@ proc port_buffers_to_hold_cells {cells hold_margin setup_margin slew_limit} {
     }
   }
   sta::worst_slack_cmd max
-  puts "Port buffers short of hold: $candidates, $swapped made hold cells ([join [lmap {cell count} $sizes {format "%s %d" $cell $count}] {, }])"
+  puts "Port buffers short of hold: $candidates, $long_wires kept at the end of a long port wire, $swapped made hold cells ([join [lmap {cell count} $sizes {format "%s %d" $cell $count}] {, }])"
 }
 
 # Repair setup and then hold in the functional and capture modes, at both corners; shift mode follows
@@ -96,7 +108,7 @@ foreach mode {func capture} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   if {$mode eq "func"} {
-    port_buffers_to_hold_cells $hold_buffers $hold_margin $setup_margin $port_hold_cell_slew
+    port_buffers_to_hold_cells $hold_buffers $hold_margin $setup_margin $port_hold_cell_slew $port_hold_cell_input_slew
   }
   unset_dont_use $hold_buffers
   repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 40

@@ -170,6 +170,9 @@ set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB
 # 23 fF limit once routed: on the tree stage of run p1250 of commit 7e72989 the slowest of the swapped
 # cells read 98.8 ps when this stood at 100
 set port_hold_cell_slew 80
+# Highest input transition, in ps at SS on the placement estimate, at which an input port's buffer may become
+# a hold cell (repair.tcl); see port_buffers_to_hold_cells for the measurement behind it
+set port_hold_cell_input_slew 50
 
 # Routing
 # Clock nets take the signal layers too, since the ring channels leave too few M5 and M7 tracks for the
