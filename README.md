@@ -27,15 +27,18 @@ below its controller [runs/clock_tree_523b1a9.png](runs/clock_tree_523b1a9.png) 
 **Release 1.2 is not signed off yet.** Its flow puts design fault I14's fix in `rtl/`, signs off
 `signoff/erb.toml` as the delivered configuration, and cuts the hold buffers at their cause: release
 1.1's 17,218 hold buffers sat mostly on scan links between clock branches (runs/hold_b9bee0d.txt), so the
-chains are now stitched branch by branch and the repair aims at 10 ps of hold. The third candidate, run
-p1250 of 7e72989 (`make signoff` from a clean checkout with an empty build folder), keeps release 1.1's
-pins and outline, routes with no marker and gives **SIGNOFF PASS** (28 checks), with 74,928 cells,
-5,603 hold buffers, 11,657 um2 of cells and 61.95 mW; the DRC draws of seeds 2 to 11 pass. One own check
-fails: the idle ratio reads 15.25% against the specification's 15%, since the smaller leaf buffers of the
-clock tree saved power in the workload alone, and the input ports' hold cells and port buffers, which the
-idle run's random port data toggles, are the largest part of the idle power left besides the free-running
-clock (runs/runs.rst, section "The idle ratio of run p1250 of 7e72989"; runs/signoff_7e72989.txt). Commit
-c7951af gives each input port short of hold a hold cell as its port buffer; its run is not yet recorded.
+chains are now stitched branch by branch and the repair aims at 10 ps of hold. The fourth candidate, run
+p1250 of c7951af (`make signoff` from a clean checkout with an empty build folder; its route stage was
+run by a second make in the same build, as runs/route_c7951af.txt tells), keeps release 1.1's pins and
+outline, routes with no marker, and gives **SIGNOFF PASS** in `make signoff` (28 checks) and with
+`--release` (29 checks); the DRC draws of seeds 2 to 11 pass. It has 74,449 cells, 11,622 um2 of cells,
+61.83 mW, 5,637 hold cells of which 502 are input port buffers, and an idle ratio of 14.39%. One own
+check fails: the timing abstract reads three emulator inputs 12.6 to 14.8 ps from flat timing at SS,
+beyond its 10 ps, since their port buffers became hold cells at the end of long port wires. Commit
+597f903 keeps such port buffers as buffers; its full run has not been made. The clk_core skew, 78.8 ps at
+SS, is within the specification's 80 ps but above release 1.2's target of 75 after three attempts, set by
+the controller's free-running branch (runs/runs.rst, sections "Release 1.2, fourth candidate" and "The
+idle ratio of run p1250 of 7e72989"; runs/signoff_c7951af.txt).
 The figures below are still release 1.1's, made at its commit b9bee0d, where the commands in the last
 column run; at later commits the same checks run without `ECO=eco1`.
 
