@@ -49,7 +49,7 @@ Every clock must run while any reset is asserted, because the block uses its
 resets synchronously. If a fast clock stops without its clock-on bit being
 cleared first, a write to a register of that domain, RESTART and SNAPSHOT wait
 until the clock runs again, and so does every later access to a core, host or
-both register.
+both register. A read with no such transfer ahead of it completes normally.
 
 Ports
 =====
@@ -541,6 +541,7 @@ its last restart up to cycle *n* − 2. The count advances on every tick, whatev
 the domain's enables. While the domain is being restarted, the count holds
 START[d] and ticks are not counted.
 A stream must end before its count passes 2\ :sup:`48` − 1.
+The count wraps to 0 after 2\ :sup:`48` − 1.
 
 Delivery
 --------
@@ -684,7 +685,9 @@ is set, and ignored otherwise. Its capture record has these fields.
 
 Capture records leave in capture order. Responses presented in an earlier cycle
 go first, and responses presented in the same cycle go in domain order, 0 first.
-This holds however long the host holds the output stream back. Capture sustains
+This holds however long the host holds the output stream back. The interface
+fixes no latency from a response to its beat on the host output, or from a
+record at the host input to the fall of the replay term. Capture sustains
 two responses per core cycle.
 
 Capture back-pressure
@@ -701,7 +704,9 @@ the stall is raised when either condition holds.
 * Either capture ring holds more than CAPTURE_LIMIT − CAPTURE_RESERVE records, as
   seen on the core side, where CAPTURE_RESERVE = 2 × CAP_DEPTH + 12. The reserve
   holds every queued response and every response still on its way, so that the
-  merge can empty the queues after the stall.
+  merge can empty the queues after the stall. The core side's count drops a
+  record a few core cycles after the drain reads it, and the drain reads up to
+  four records of each ring ahead of the offered beat.
 
 A response presented in core cycle *c* can raise ``emu_stall`` from cycle
 *c* + 4 on. The merge itself writes until a capture ring holds 128 records. With
@@ -772,6 +777,10 @@ these numbers of pclk cycles, from its setup cycle to the cycle in which
      - 4
    * - Transfer that fails for a fast domain in reset or with its clock off
      - 5
+
+Transfers to apb registers, and those that fail for their address, access or
+value, take these cycles whatever the fast clocks, resets and operations in
+progress do.
 
 A transfer to a core, host or both register first waits for any configuration
 copy, restart or snapshot in progress, including the automatic restart after a
@@ -1114,7 +1123,8 @@ Every STATUS bit is a live value, synchronized into pclk.
    * - 6
      - blocked
      - A beat waits on a ring at its limit while ``emu_stall`` is high. Both
-       causes are synchronized on their own and combined on pclk.
+       causes are synchronized on their own and combined on pclk. A beat that
+       waits for a restart can also set it.
    * - 7
      - core_reset
      - rst_core_n is asserted.
@@ -1466,8 +1476,8 @@ captured until software enables it.
 Outputs in reset
 ----------------
 
-No control output is unknown after a reset. A fast-domain output takes its
-value at the latest at the fifth edge of its clock after the reset port falls.
+No control output is unknown after a reset. An output takes its value at the
+latest at the fifth edge of its clock after the reset port falls.
 
 .. list-table::
    :header-rows: 1
@@ -1619,7 +1629,9 @@ it applies.
        register, or a write of 0 or above 128 to a limit register
      - Completes with ``apb_pslverr`` and has no effect.
    * - A transfer in progress when rst_apb_n is asserted
-     - ``apb_pready`` stays low through the reset. The transfer is then carried
+     - A transfer that completes within four pclk edges of the fall is carried
+       out, and the reset then returns every register to its default.
+       ``apb_pready`` stays low through the reset. The transfer is then carried
        out in full, after the defaults copy and the restart of all four domains
        when it goes to a core, host or both register.
    * - Records of *d* sent while a RESTART of *d* runs
