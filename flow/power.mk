@@ -13,7 +13,7 @@ POWER_SIM := $(POWER_DIR)/sim
 POWER_TEST := $(POWER_DIR)/test
 POWER_BENCH_FILES := scripts/idle_power_sim.sh scripts/liberty_models.py design.json model/fakeregfile_128x64.sv \
                      model/erb_ref_pkg.sv $(wildcard tb/erb_tb*.sv tb/erb_tb*.svh)
-POWER_FILES := scripts/idle_power.sh scripts/idle_power.tcl $(FLOW_FILES) $(SDC) $(filter %_TT_%,$(LIBERTY))
+POWER_FILES := scripts/idle_power.sh scripts/idle_power.tcl $(FLOW_FILES) $(SDC) $(filter %_SS_% %_TT_%,$(LIBERTY))
 
 .PHONY: idle_ratio idle_ratio_test idle_breakdown slvt_share slvt_share_test
 .PRECIOUS: $(POWER_SIM)/%.vcd
@@ -27,7 +27,7 @@ $(POWER_SIM)/obj/bench: $(wildcard $(FINAL_NETLIST)) $(POWER_BENCH_FILES)
 $(POWER_SIM)/%.vcd: $(POWER_SIM)/obj/bench
 	PYTHON_EXE=$(PYTHON_EXE) scripts/idle_power_sim.sh run $(POWER_SIM) $* 2>&1 | tee $(POWER_DIR)/logs/trace_$*.log
 
-# Idle standard-cell power against the workload's, at the typical corner
+# Idle standard-cell power against the workload's, checked at SS and reported at TT
 idle_ratio: $(POWER_SIM)/idle.vcd $(POWER_SIM)/workload.vcd $(POWER_FILES)
 	OPENROAD="$(OPENROAD)" scripts/idle_power.sh $(FINAL_NETLIST) $(FINAL_SPEF) $(POWER_SIM)/idle.vcd $(POWER_SIM)/workload.vcd \
 	  $(IDLE_RATIO_LIMIT) $(POWER_ANNOTATED_MIN) $(POWER_DIR) 2>&1 | tee $(POWER_DIR)/logs/idle_ratio.log
@@ -40,7 +40,7 @@ idle_ratio_test: $(POWER_SIM)/idle.vcd $(POWER_SIM)/workload.vcd $(POWER_FILES)
 	  '$$var wire 1 ! no_such_pin $$end' '$$upscope $$end' '$$upscope $$end' '$$enddefinitions $$end' \
 	  '#0' '$$dumpvars' '0!' '#1000' '1!' > $(POWER_TEST)/unread.vcd
 	for case in "swapped:$(POWER_SIM)/workload.vcd:$(FINAL_SPEF):100.00% of the workload" \
-	            "unread:$(POWER_TEST)/unread.vcd:$(FINAL_SPEF):no power for the idle run: idle: only 0.0% of the pins" \
+	            "unread:$(POWER_TEST)/unread.vcd:$(FINAL_SPEF):no power for the idle run at SS: idle: only 0.0% of the pins" \
 	            "unextracted:$(POWER_SIM)/idle.vcd:$(POWER_TEST)/missing.spef:missing input $(POWER_TEST)/missing.spef"; do \
 	  fault=$${case%%:*}; rest=$${case#*:}; activity=$${rest%%:*}; rest=$${rest#*:}; parasitics=$${rest%%:*}; reason=$${rest#*:}; \
 	  if OPENROAD="$(OPENROAD)" scripts/idle_power.sh $(FINAL_NETLIST) $$parasitics $$activity $(POWER_SIM)/workload.vcd \

@@ -1,5 +1,5 @@
 # Horsforth-ERB idle power by class of cell
-# Reads the final netlist and parasitics at TT with the idle run's activity, as the idle ratio does, and
+# Reads the final netlist and parasitics at SS with the idle run's activity, as the idle ratio checks it, and
 # sums each standard cell's switching and internal power, and its leakage, by the part of the design that
 # it serves. Clock cells are told by the names that the tree stage and the builder give them.
 
@@ -12,7 +12,7 @@ foreach name {NETLIST SPEF ACTIVITY REPORT} {
     error "ERB_POWER_$name is not set"
   }
 }
-read_kit TT
+read_kit SS
 read_verilog $::env(ERB_POWER_NETLIST)
 link_design $design
 read_constraints func 1

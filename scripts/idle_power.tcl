@@ -7,7 +7,7 @@ source $flow/common.tcl
 set_thread_count 2
 
 # Inputs
-foreach name {NETLIST SPEF ACTIVITY RUN MIN_ANNOTATED} {
+foreach name {NETLIST SPEF ACTIVITY RUN MIN_ANNOTATED CORNER} {
   if {![info exists ::env(ERB_POWER_$name)]} {
     error "ERB_POWER_$name is not set"
   }
@@ -17,6 +17,7 @@ set parasitics $::env(ERB_POWER_SPEF)
 set activity $::env(ERB_POWER_ACTIVITY)
 set run $::env(ERB_POWER_RUN)
 set min_annotated $::env(ERB_POWER_MIN_ANNOTATED)
+set corner $::env(ERB_POWER_CORNER)
 set scope erb_tb/dut
 foreach file [list $netlist $parasitics $activity] {
   if {![file readable $file] || [file size $file] == 0} {
@@ -24,8 +25,9 @@ foreach file [list $netlist $parasitics $activity] {
   }
 }
 
-# Read the netlist at the typical corner
-read_kit TT
+# Read the netlist at the corner asked for
+puts "$run: reading the netlist at $corner"
+read_kit $corner
 read_verilog $netlist
 link_design $design
 
@@ -82,6 +84,6 @@ foreach first {4 8 12} {
 }
 lassign $standard internal switching leakage total
 set macro [lindex $groups 19]
-puts [format "POWER %s standard_mw %.6g internal_mw %.6g switching_mw %.6g leakage_mw %.6g macro_mw %.6g annotated_pct %.2f" \
-  $run [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
+puts [format "POWER %s %s standard_mw %.6g internal_mw %.6g switching_mw %.6g leakage_mw %.6g macro_mw %.6g annotated_pct %.2f" \
+  $run $corner [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] \
   [expr {$macro * 1e3}] $annotated_pct]
