@@ -486,8 +486,11 @@ Ring limits and free entries
 Each domain has a ring of 128 entries. REPLAY_LIMIT[d] sets how many of them
 ingress may fill. A beat waits while either ring that it writes holds as many
 records as its limit or more, as seen on the host side, so records always
-reach the rings in the order in which they arrived. The wait depends only on the
-domains of the valid slots and not on whether the order check will drop a record.
+reach the rings in the order in which they arrived. A record that the host sent
+within the count on ``host_in_free``, as described below, waits only while its
+ring holds 128 records, so a limit lowered after that count was shown does not
+hold it. The wait depends only on the domains of the valid slots and not on
+whether the order check will drop a record.
 When the two records of a beat go to one ring with one entry left, slot 0 is
 written and slot 1 waits for the next free entry.
 
@@ -1272,8 +1275,11 @@ counter really had, and COUNT_LO[d] and COUNT_HI[d] always form one count. An
 event in the cycle of the copy edge is in this snapshot or in the next one, which
 one is not fixed, but it is never lost and never counted twice.
 
-The counter registers are held in the fast domains. A fast reset clears them,
-but an APB reset does not, so after an APB reset they hold a snapshot taken
+The counter registers are held in the fast domains and change only at a
+snapshot's copy edge. A fast reset clears the counters, and the restart that
+follows it takes a snapshot, so the counter registers read the cleared counts
+from then on. Until that snapshot they keep the last one. An APB reset
+does not clear them, so after an APB reset alone they hold a snapshot taken
 before or during that reset until the next SNAPSHOT completes.
 
 Operating sequences
@@ -1604,7 +1610,9 @@ it applies.
      - The whole new set takes effect at one core edge before ``apb_pready``.
    * - Lowering REPLAY_LIMIT[d] below the records in ring *d*
      - No record is removed. ``host_in_free[8d+7:8d]`` reads 0 and beats for *d*
-       wait until the ring drains below the new limit.
+       wait until the ring drains below the new limit. Records that the host
+       sent within ``host_in_free`` before it showed the new limit still enter
+       the ring, which can then hold more records than the new limit.
    * - Writing START[d] while domain *d* runs
      - The count is not changed. The value is used at the next restart.
    * - A counter read while the counter is incrementing

@@ -73,23 +73,20 @@ module erb_counters #(
     snapshot_acknowledge <= request_sync;
   end
 
-  // Open the snapshot bank on a request or reset
+  // Open the snapshot bank on a request only
+  // The register clock reads the bank without a synchronizer, so a reset must not change it. The
+  // automatic restart after a reset takes a snapshot of the cleared counters instead.
   erb_clock_gate snapshot_gate (
     .clock       (free_clock),
-    .enable      (snapshot_load | reset),
+    .enable      (snapshot_load),
     .test_enable (test_enable),
     .gated_clock (snapshot_clock)
   );
 
   // Copy every counter and value in the same cycle
   always_ff @(posedge snapshot_clock) begin
-    if (reset) begin
-      snapshot_counts <= '0;
-      snapshot_values <= '0;
-    end else begin
-      snapshot_counts <= counts;
-      snapshot_values <= values;
-    end
+    snapshot_counts <= counts;
+    snapshot_values <= values;
   end
 
   // Hold each error level high and then low for HOLD_CYCLES, so the register clock sees every rise

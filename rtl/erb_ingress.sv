@@ -32,6 +32,7 @@ module erb_ingress (
   // Record slot in the pipeline
   typedef struct packed {
     logic        valid;
+    logic        granted;
     logic [1:0]  domain;
     logic        stream_end;
     logic [47:0] stamp;
@@ -51,6 +52,16 @@ module erb_ingress (
   logic        pin_beat;
   logic        pin_useful;
   logic        tready_next;
+
+  // Host credit at the pins
+  logic [3:0][1:0] arrivals_last;
+  logic [3:0][2:0] arrivals_counted;
+  logic [3:0]      grant_one;
+  logic [3:0]      grant_two;
+  logic [3:0]      grant_one_next;
+  logic [3:0]      grant_two_next;
+  logic            arrival_clock;
+  logic            second_same;
 
   // Skid buffer
   slot_t [1:0][1:0] skid_entry;
@@ -78,6 +89,7 @@ module erb_ingress (
   logic             same_domain_next;
   logic [1:0]       active_next;
   logic [3:0]       targets_next;
+  logic [3:0]       limited_next;
   logic [1:0]       slot_valid;
   logic [1:0][1:0]  slot_domain;
   logic [1:0]       slot_end;
@@ -87,6 +99,7 @@ module erb_ingress (
   logic [1:0]       slot_active;
   logic [1:0][3:0]  slot_target;
   logic [3:0]       targets;
+  logic [3:0]       limited;
   logic             wait_limit;
   logic             wait_hold;
   logic             step;
@@ -128,6 +141,8 @@ module erb_ingress (
   logic [3:0][8:0] ring_held;
   logic [3:0]      room;
   logic [3:0]      room_next;
+  logic [3:0]      space;
+  logic [3:0]      space_next;
   logic [1:0][3:0] pin_arrival;
   logic [3:0][1:0] arrivals;
   logic [3:0][1:0] departures;
@@ -162,6 +177,34 @@ module erb_ingress (
   always_ff @(posedge pin_clock) begin
     pin_data <= host_in_tdata;
     pin_keep <= host_in_tkeep;
+    grant_one <= grant_one_next;
+    grant_two <= grant_two_next;
+  end
+
+  // Keep the records of each domain taken at the last edge
+  erb_clock_gate u_arrival_gate (
+    .clock       (host_clock),
+    .enable      (pin_useful | (|arrivals_last) | host_reset),
+    .test_enable (test_enable),
+    .gated_clock (arrival_clock)
+  );
+
+  always_ff @(posedge arrival_clock) begin
+    if (host_reset) begin
+      arrivals_last <= '0;
+    end else begin
+      arrivals_last <= arrivals;
+    end
+  end
+
+  // Find the credit that host_in_free grants to a beat taken at the next edge
+  // host_in_free shows the records taken up to two edges back, as the host counts them.
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      arrivals_counted[d] = 3'(arrivals[d]) + 3'(arrivals_last[d]);
+      grant_one_next[d] = host_in_free[8*d +: 8] > 8'(arrivals_counted[d]);
+      grant_two_next[d] = host_in_free[8*d +: 8] > 8'(arrivals_counted[d] + 3'd1);
+    end
   end
 
   // Split the beat into slots and check the strobes
@@ -175,6 +218,12 @@ module erb_ingress (
     assign slot_mixed[k] = |pin_keep[16*k +: 16] & ~pin_slot[k].valid;
     assign pin_arrival[k] = (pin_useful & pin_slot[k].valid) ? (4'b0001 << pin_slot[k].domain) : 4'b0000;
   end
+
+  // Mark each record that the host sent within its credit
+  // A second record of one domain needs credit for two.
+  assign second_same = pin_slot[0].valid & (pin_slot[1].domain == pin_slot[0].domain);
+  assign pin_slot[0].granted = grant_one[pin_slot[0].domain];
+  assign pin_slot[1].granted = second_same ? grant_two[pin_slot[1].domain] : grant_one[pin_slot[1].domain];
 
   // Pass on only beats that carry a record
   assign pin_beat = pin_valid & pin_ready;
@@ -274,7 +323,9 @@ module erb_ingress (
   assign same_domain = slot_valid[0] & slot_valid[1] & (slot_domain[0] == slot_domain[1]);
 
   // Wait while a target ring is at its limit or held
-  assign wait_limit = |(targets & ~room);
+  // A record sent within host_in_free waits only for a full ring, so a limit lowered after the credit was
+  // shown does not stop the records already on their way.
+  assign wait_limit = |(limited & ~room) | |(targets & ~space);
   assign wait_hold = |(targets & hold);
   assign step = check_valid & ~wait_limit & ~wait_hold;
   assign check_finish = step & (check_phase | ~same_domain);
@@ -298,6 +349,7 @@ module erb_ingress (
   end
 
   assign targets_next = slot_target[0] | slot_target[1];
+  assign limited_next = (beat_next[0].granted ? 4'd0 : slot_target[0]) | (beat_next[1].granted ? 4'd0 : slot_target[1]);
 
   // Track the check stage
   always_ff @(posedge control_clock) begin
@@ -306,11 +358,13 @@ module erb_ingress (
       check_phase <= 1'b0;
       slot_active <= 2'd0;
       targets <= 4'd0;
+      limited <= 4'd0;
     end else begin
       check_valid <= check_valid_next;
       check_phase <= check_phase_next;
       slot_active <= active_next;
       targets <= targets_next;
+      limited <= limited_next;
     end
   end
 
@@ -436,8 +490,10 @@ module erb_ingress (
       ring_held[d] = {1'b0, ring_used[d]} + 9'(ring_write[d]);
       if (step & targets[d]) begin
         room_next[d] = (ring_held[d] + 9'd1) < limit[d];
+        space_next[d] = (ring_held[d] + 9'd1) < 9'd128;
       end else begin
         room_next[d] = ring_held[d] < limit[d];
+        space_next[d] = ring_held[d] < 9'd128;
       end
     end
   end
@@ -445,8 +501,10 @@ module erb_ingress (
   always_ff @(posedge credit_clock) begin
     if (host_reset) begin
       room <= 4'd0;
+      space <= 4'd0;
     end else begin
       room <= room_next;
+      space <= space_next;
     end
   end
 
@@ -502,7 +560,7 @@ module erb_ingress (
 
   // Clock the room, blocked and credit flops only when one of them changes
   // Their inputs include the ring counts, which move with the other clock, so each is compared with its next value.
-  assign credit_enable = (room_next != room) | (blocked_next != blocked) | (free_next != host_in_free) | host_reset;
+  assign credit_enable = (room_next != room) | (space_next != space) | (blocked_next != blocked) | (free_next != host_in_free) | host_reset;
 
   erb_clock_gate u_credit_gate (
     .clock       (host_clock),

@@ -519,11 +519,15 @@ module erb_regs
           if (handshakes_idle) begin
             if (defaults_pending) begin
               // Copy the reset values with every reader held, then hold the writers and release as a restart
+              // After a fast reset, snapshot the cleared counters beside it, as the automatic restart does
+              snapshot_request <= snapshot_request ^ ~restart_confirmed;
               defaults_pending <= 1'b0;
               send_core        <= 1'b1;
               send_host        <= 1'b0;
               engine_state     <= ENGINE_SEND;
             end else if (auto_restart) begin
+              // Snapshot the cleared counters beside the restart, so that the counter registers read them
+              snapshot_request   <= ~snapshot_request;
               restart_again      <= 1'b0;
               core_hold_register <= 4'hF;
               restart_busy       <= 4'hF;
