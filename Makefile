@@ -310,6 +310,9 @@ include model/murphi/model.mk
 # Continuous integration
 include ci.mk
 
+# Testbench runs at another capture depth
+include tb/bench.mk
+
 # Layout picture of the placed database, for the run records
 image: $(BUILD)/reports/place.png
 

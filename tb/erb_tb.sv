@@ -111,7 +111,14 @@ module erb_tb;
       apb_pwrite or apb_pwdata or test_mode or scan_en or scan_in);
   end
 
-  erb dut (
+  // Capture depth of the design: its own default unless the build defines ERB_TB_CAP_DEPTH
+`ifdef ERB_TB_CAP_DEPTH
+  `define ERB_TB_DUT_PARAMETERS #(.CAP_DEPTH(`ERB_TB_CAP_DEPTH))
+`else
+  `define ERB_TB_DUT_PARAMETERS
+`endif
+
+  erb `ERB_TB_DUT_PARAMETERS dut (
     .clk_core        (clk_core),
     .clk_host        (clk_host),
     .pclk            (pclk),
@@ -246,6 +253,7 @@ module erb_tb;
       "random":   runs.test_random();
       "gates":    runs.test_gates();
       "overlap":  runs.test_overlap();
+      "limit_lower": runs.test_limit_lower();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
 

@@ -175,6 +175,7 @@
   bit host_drive = 1;
   longint host_cycle = 0;
   beat_t host_offered;
+  beat_t host_taken;
   bit host_offered_valid = 0;
   bit host_ready_seen = 0;
   logic [31:0] host_free_seen = '0;
@@ -268,6 +269,7 @@
         end
         beats_accepted++;
         host_last_accept = host_cycle;
+        host_taken = host_offered;
         host_offered_valid = 0;
       end
 

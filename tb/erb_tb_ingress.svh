@@ -187,6 +187,97 @@
     check_all("blocked recovered");
   endtask
 
+  // REPLAY_LIMIT[0] lowered to 1 below the records of ring 0, with a record of domain 0 sent within host_in_free
+  // at the last edge before the count fell to 0: that record passes, the records of domain 2 behind it go on, the
+  // stall falls, and every record is delivered at its stamp
+  task automatic ingress_limit_lower();
+    int free_before;
+    int waited;
+    int stuck;
+    int unsigned beats_before;
+    longint fall_cycle;
+    record_t first;
+    bit deadlock;
+    note("ingress: REPLAY_LIMIT[0] lowered to 1 with records of domain 0 on their way");
+
+    // Restart domains 0 and 2 from 1000 with their stall terms on
+    waited = 0;
+    while ((host_offered_valid || host_beats.size() > 0) && waited < 4000) begin
+      host_cycles(1);
+      waited++;
+    end
+    stop_ticks();
+    set_control(4'h0, 4'h0, 0);
+    reg_write(ADDR_REPLAY_LIMIT + 12'h0, 32'd128);
+    reg_write(ADDR_REPLAY_LIMIT + 12'h8, 32'd128);
+    set_start(0, 48'd1000);
+    set_start(2, 48'd1000);
+    set_control(4'h5, 4'h0, 1);
+    restart(4'h5);
+    wait_ready();
+
+    // Tick both domains whenever the stall allows, and stream both within host_in_free, domain 0 in slot 0
+    host_obeys_credit = 1;
+    host_next_domain = 0;
+    set_ticks(0, 1);
+    set_ticks(2, 1);
+    queue_stream(0, 48'd5000, 120, 1, 1, 61);
+    queue_stream(2, 48'd1001, 700, 1, 1, 62);
+
+    // Lower the limit while ring 0 fills, and find the edge before host_in_free[7:0] reads 0
+    while (host_in_free[7:0] > 8'd118) host_cycles(1);
+    fork
+      reg_write(ADDR_REPLAY_LIMIT + 12'h0, 32'd1);
+    join_none
+    free_before = host_in_free[7:0];
+    waited = 0;
+    while (host_in_free[7:0] != 8'd0 && waited < 2000) begin
+      free_before = host_in_free[7:0];
+      host_cycles(1);
+      waited++;
+    end
+    fall_cycle = host_cycle;
+    first = host_taken.data[127:0];
+    if (host_last_accept != fall_cycle || host_taken.keep[15:0] != 16'hFFFF || domain_of(first) != 0) begin
+      miss("no record of domain 0 in slot 0 of a beat taken at the edge before host_in_free[7:0] read 0");
+    end
+    note($sformatf("ingress: host_in_free[7:0] read %0d, then 0 after the edge that took %s", free_before,
+                   show_record(first)));
+
+    // Beats and the stall must move on; a wait with no beat and the stall high throughout is a deadlock
+    host_cycles(2);
+    beats_before = beats_accepted;
+    stuck = 0;
+    deadlock = 0;
+    repeat (3000) begin
+      core_cycles(1);
+      if (beats_accepted != beats_before || emu_stall !== 1'b1) stuck = 0;
+      else stuck++;
+      beats_before = beats_accepted;
+      if (stuck >= 2000) begin
+        deadlock = 1;
+        break;
+      end
+    end
+    if (deadlock) begin
+      miss($sformatf("no beat taken and emu_stall high for %0d core cycles after REPLAY_LIMIT[0] fell to 1 (host_in_free %h, host_in_tready %b)",
+                     stuck, host_in_free, host_in_tready));
+      model.errors[ERROR_BLOCKED] = 1;
+      reg_write(ADDR_REPLAY_LIMIT + 12'h0, 32'd128);
+    end
+
+    // Deliver both streams, then restore the limit
+    wait_replay_done(20000);
+    reg_write(ADDR_REPLAY_LIMIT + 12'h0, 32'd128);
+    check_all("limit lowered below the records of ring 0");
+  endtask
+
+  task automatic test_limit_lower();
+    watchdog_ns = 60000;
+    power_on_reset();
+    ingress_limit_lower();
+  endtask
+
   task automatic test_ingress();
     watchdog_ns = 80000;
     power_on_reset();
@@ -194,4 +285,5 @@
     ingress_order_bits();
     ingress_limits();
     ingress_deadlock();
+    ingress_limit_lower();
   endtask

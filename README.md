@@ -190,6 +190,7 @@ rumur for the protocol models (`apt-get install rumur`). The ASAP7 platform is r
 | `make scan_check`, `scan_sim`, `scan_check_final`, `scan_sim_final` | the scan chains and the shift simulation, on the stitched and on the final database |
 | `make idle_ratio`, `slvt_share` (and `_test`) | the idle power ratio and the SLVT share of the final netlist, and each failing on a bad input |
 | `make clock_bench`, `xcheck` | the clock controller testbench and the four-state reset run |
+| `make bench_cap12` | the testbench's ring limit run (`limit_lower`) built at CAP_DEPTH 12; `scripts/bench_run.sh [--cap-depth N] TEST...` builds and runs any bench test by name |
 | `make restamp` | date files by their last commit after a new checkout, so only changed stages rebuild |
 | `make timing`, `cts_timing` | setup and hold reports in every mode at SS |
 | `make clock_stages`, `clock_calibration` | the earliest and latest register path of each fast domain cell by cell, and the tree's placement estimate with candidate clock wire values against its extraction |
