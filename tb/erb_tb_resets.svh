@@ -460,4 +460,89 @@
     all_resets_together();
     fast_reset_in_traffic(1, 0, 200.0);
     fast_reset_in_traffic(1, 0, CORE_RESET_NS, 1);
+    reset_reads();
+  endtask
+
+  // Counts and events in every counter register, then a snapshot compared with the model
+  task automatic counters_filled(logic [47:0] start, int salt);
+    fresh_streams(start, 4'hF, 4'hF, 1);
+    for (int d = 0; d < 4; d++) begin
+      queue_stream(d, start + 48'd1, 6, 1, 0, salt);
+      host_records[d].push_back(make_record(d, start + 48'd3, payload_of(d, start + 48'd3, salt + 1), 0));
+      queue_stream(d, start + 48'd10, 2, 1, 1, salt);
+      set_ticks(d, 1);
+      respond_mode[d] = RESPOND_ALWAYS;
+    end
+    wait_replay_done(4000);
+    check_all("counters filled before a fast reset");
+  endtask
+
+  // Read one counter register back to back while one fast reset falls a phase after the pclk edge before the
+  // first read's sampling edge. A read that completes before the release returns the snapshot, 0, or pslverr, and
+  // a read sampled within one pclk cycle after the fall returns the snapshot or pslverr, since a value that changed
+  // in that cycle changed asynchronously to pclk.
+  task automatic read_across_reset(logic [11:0] address, bit core, real phase);
+    string which;
+    logic [31:0] snapshot;
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    bit reading;
+    real fall_ns;
+    real release_ns;
+    real sampled_ns;
+    which = core ? "rst_core_n" : "rst_host_n";
+    reg_read(address, snapshot);
+    if (snapshot == '0) miss($sformatf("counter %h reads 0 before %s, so its values cannot be told apart", address, which));
+    note($sformatf("resets: counter %h read across %s falling %0.1f ns after a pclk edge", address, which, phase));
+    reading = 1;
+    fall_ns = -1.0;
+    release_ns = -1.0;
+    fork
+      begin
+        while (reading) begin
+          apb_access(address, 0, '0, value, error, completed);
+          sampled_ns = apb_last_done_ns - apb_period / 2.0;
+          if (completed && !error && value !== snapshot) begin
+            if (fall_ns >= 0.0 && fall_ns > sampled_ns - apb_period && fall_ns <= sampled_ns) begin
+              miss($sformatf("counter %h read %h at the pclk edge %0.2f ns after %s fell, the snapshot held %h: it changed within the cycle that sampled it",
+                             address, value, sampled_ns - fall_ns, which, snapshot));
+            end else if ((release_ns < 0.0 || sampled_ns < release_ns) && value !== '0) begin
+              miss($sformatf("counter %h read %h during %s, neither the snapshot %h nor 0", address, value, which,
+                             snapshot));
+            end
+          end
+        end
+      end
+      begin
+        @(posedge apb_psel);
+        #(3.0 * apb_period + phase - DRIVE);
+        fall_ns = $realtime;
+        reset_pulse(core, !core, 0, CORE_RESET_NS);
+        release_ns = $realtime;
+        #(4.0 * apb_period);
+        reading = 0;
+      end
+    join
+    model.fast_reset(0);
+    after_fast_reset();
+    check_counters($sformatf("after %s with counter reads", which));
+  endtask
+
+  // Counter registers of both fast domains read across each fast reset alone, at several phases to pclk
+  task automatic reset_reads();
+    logic [11:0] addresses [8] = '{ADDR_DELIVERED + 12'h4, ADDR_COUNT + 12'h8, ADDR_ACCEPTED + 12'hC, ADDR_COUNT + 12'h14,
+                                   ADDR_ACCEPTED, ADDR_ORDER_DROPS + 12'h8, ADDR_DELIVERED + 12'hC, ADDR_COUNT + 12'h18};
+    bit on_core [8] = '{1, 1, 1, 1, 0, 0, 0, 0};
+    real phases [8] = '{1.1, 2.9, 1.7, 8.3, 1.3, 2.5, 0.9, 3.7};
+    for (int i = 0; i < 8; i++) begin
+      counters_filled(48'h0001_0000_0100, 80 + i);
+      read_across_reset(addresses[i], on_core[i], phases[i]);
+    end
+  endtask
+
+  task automatic test_reset_reads();
+    watchdog_ns = 100000;
+    power_on_reset();
+    reset_reads();
   endtask
