@@ -40,8 +40,9 @@ all: cts timing cts_timing check
 # Liberty
 # The kit's files are unpacked once. In the sequential files the clock gate's falling arc loses its
 # condition, since with it OpenSTA passes no rising edge through a gate whose enable is held at 1.
-LIBERTY := $(foreach corner,SS TT FF,$(foreach vt,LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,\
-             $(LIB)/$(notdir $(basename $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz)))) \
+# Where the kit has two releases of a file, the older one is taken, the release of the other files.
+LIBERTY := $(foreach corner,SS TT FF,$(foreach vt,LVT SLVT RVT,$(foreach group,SIMPLE INVBUF AO OA,\
+             $(LIB)/$(notdir $(basename $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_*.lib.gz)))))) \
              $(LIB)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 $(LIB)/asap7sc7p5t_SEQ_%.lib: $(KIT_LIB)/asap7sc7p5t_SEQ_%.lib
@@ -190,18 +191,27 @@ $(BUILD)/eco.odb: $(BUILD)/reroute.odb flow/eco_timing.tcl flow/eco.tcl $(FLOW_F
 	$(OPENROAD) flow/eco_timing.tcl > $(BUILD)/logs/eco_timing.log 2>&1 || { tail -5 $(BUILD)/logs/eco_timing.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -5 $(BUILD)/logs/eco.log; exit 1; }
 
+# Leakage recovery on the routed database: cells with setup slack to spare take their slower, less leaky twin
+.PHONY: leakage
+leakage: $(BUILD)/leakage.odb
+
+$(BUILD)/leakage.odb: $(BUILD)/eco.odb flow/leakage.tcl $(FLOW_FILES) $(SDC)
+	$(OPENROAD) flow/leakage.tcl > $(BUILD)/logs/leakage.log 2>&1 || { tail -5 $(BUILD)/logs/leakage.log; exit 1; }
+
 # Final database, DEF, netlist and parasitics, with the routed timing, and the GDS
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl $(FLOW_FILES) $(SDC)
+$(BUILD)/final.odb: $(BUILD)/leakage.odb flow/final.tcl $(FLOW_FILES) $(SDC)
 	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -5 $(BUILD)/logs/final.log; exit 1; }
 
 # Stream the DEF with the kit's cell GDS. The register file macros have no GDS and stay empty cells.
 # KLayout finds the LEF files relative to the DEF, so the technology file is written beside it.
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-            $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef
-KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+            $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(KIT)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+           $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \

@@ -65,10 +65,10 @@ idle_breakdown: $(POWER_SIM)/idle.vcd scripts/idle_breakdown.tcl $(FLOW_FILES) $
 slvt_share: $(wildcard $(FINAL_NETLIST)) scripts/slvt_share.py
 	$(PYTHON_EXE) scripts/slvt_share.py $(FINAL_NETLIST) $(SLVT_SHARE_LIMIT)
 
-# Show that the share fails on a copy of the netlist with every LVT cell swapped to SLVT
+# Show that the share fails on a copy of the netlist with every LVT and RVT cell swapped to SLVT
 slvt_share_test: $(wildcard $(FINAL_NETLIST)) scripts/slvt_share.py
 	@mkdir -p $(POWER_TEST)
-	sed -E 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)L(\s)/\1SL\2/' $(FINAL_NETLIST) > $(POWER_TEST)/slvt_netlist.v
+	sed -E 's/^(\s*[A-Za-z0-9]+_ASAP7_75t_)[LR](\s)/\1SL\2/' $(FINAL_NETLIST) > $(POWER_TEST)/slvt_netlist.v
 	if $(PYTHON_EXE) scripts/slvt_share.py $(POWER_TEST)/slvt_netlist.v $(SLVT_SHARE_LIMIT) > $(POWER_TEST)/slvt_share.log 2>&1; then \
 	  echo "the SLVT share passed a netlist of SLVT cells"; exit 1; \
 	fi

@@ -11,28 +11,31 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_master fakeregfile_128x64
 set macro_lef $platform/lef/$macro_master.lef
 set macro_lib $platform/lib/NLDM/$macro_master.lib
 
-# Liberty by corner, unpacked under build, LVT first so that its units set the session's
+# Liberty by corner, unpacked under build, LVT first so that its units set the session's, and the older
+# release where the kit has two
 # The sequential files are copies in which a held-open clock gate still passes its clock.
 # ABC needs the simple gates ahead of the buffers to find its inverter.
 set liberty_dir [file normalize $build/../lib]
-proc corner_libs {corner {flavours {LVT SLVT}}} {
+proc corner_libs {corner {flavours {LVT SLVT RVT}}} {
   global liberty_dir
   set libs {}
   foreach vt $flavours {
     foreach group {SIMPLE INVBUF AO OA SEQ} {
-      lappend libs {*}[glob $liberty_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+      lappend libs [lindex [lsort [glob $liberty_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]] 0]
     }
   }
   return $libs
 }
 
 # Cells the flow never picks
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+# RVT cells come in only by the leakage recovery's swaps on the routed database.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_R}
 
 # Synthesis
 set rtl_files [lsort [glob -nocomplain $root/rtl/*.sv]]

@@ -92,10 +92,11 @@ proc logic_driver {net} {
 
 # Collect the scan flops, and the synchronizer stages ahead of the last: first stages, which their own
 # synchronizer does not feed, and stages that feed another
-# The ECO stage may swap a scan flop for its SLVT twin, which has the same pins
+# The ECO stage may swap a scan flop for its SLVT twin, and the leakage recovery for its RVT twin, each
+# with the same pins
 set scan_masters {}
 foreach master [dict values $scan_swap] {
-  lappend scan_masters $master [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
+  lappend scan_masters $master [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}] [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R}]
 }
 set scan_flops {}
 set inner_stages {}

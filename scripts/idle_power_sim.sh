@@ -31,8 +31,8 @@ build() {
 
   # Model the cells from the typical corner's Liberty
   "$python" "$root/scripts/liberty_models.py" "$folder/netlist.v" "$folder/cells.v" --skip fakeregfile_128x64 \
-    "$kit_lib"/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_{LVT,SLVT}_TT_nldm_*.lib.gz \
-    "$kit_lib"/asap7sc7p5t_SEQ_{LVT,SLVT}_TT_nldm_220123.lib
+    "$kit_lib"/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_{LVT,SLVT,RVT}_TT_nldm_*.lib.gz \
+    "$kit_lib"/asap7sc7p5t_SEQ_{LVT,SLVT,RVT}_TT_nldm_220123.lib
 
   # Trace the block from power_from_ns and stop the run at power_to_ns
   # The marker changes at the window's end, so that the trace ends exactly there.

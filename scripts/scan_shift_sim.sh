@@ -28,8 +28,8 @@ openroad -no_init -no_splash -exit "$folder/write_netlist.tcl" > "$folder/write_
 # Model the cells from the slow corner's Liberty, which holds every cell the netlist uses
 echo "scan shift: modelling the cells from the kit's Liberty"
 python3 "$root/scripts/liberty_models.py" "$folder/netlist.v" "$folder/cells.v" --skip fakeregfile_128x64 \
-  "$kit_lib"/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_{LVT,SLVT}_SS_nldm_*.lib.gz \
-  "$kit_lib"/asap7sc7p5t_SEQ_{LVT,SLVT}_SS_nldm_220123.lib
+  "$kit_lib"/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_{LVT,SLVT,RVT}_SS_nldm_*.lib.gz \
+  "$kit_lib"/asap7sc7p5t_SEQ_{LVT,SLVT,RVT}_SS_nldm_220123.lib
 
 # Take each chain's length from the chain report, in chain order
 awk '$1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ { printf "%x\n", $3 }' "$report" > "$folder/lengths.hex"
