@@ -197,6 +197,9 @@ leakage: $(BUILD)/leakage.odb
 
 $(BUILD)/leakage.odb: $(BUILD)/eco.odb flow/leakage.tcl $(FLOW_FILES) $(SDC)
 	$(OPENROAD) flow/leakage.tcl > $(BUILD)/logs/leakage.log 2>&1 || { tail -5 $(BUILD)/logs/leakage.log; exit 1; }
+	ERB_LEAKAGE_SESSION=shift $(OPENROAD) flow/leakage.tcl > $(BUILD)/logs/leakage_shift.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/leakage_shift.log; exit 1; }
+	grep -h "^Leakage recovery" $(BUILD)/logs/leakage.log $(BUILD)/logs/leakage_shift.log
 
 # Final database, DEF, netlist and parasitics, with the routed timing, and the GDS
 final: $(BUILD)/final.odb $(BUILD)/final.gds

@@ -4,11 +4,19 @@ set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
 
 # Read the repaired design at the slow and fast corners
-# A trial on an earlier stage's database estimates the wires from the placement instead.
+# The swaps are made against the functional and capture modes, and shift mode is checked in a second
+# session, since its constraints cannot follow the others' in one session. A trial on an earlier stage's
+# database estimates the wires from the placement instead.
+set leakage_session [expr {[info exists ::env(ERB_LEAKAGE_SESSION)] ? $::env(ERB_LEAKAGE_SESSION) : "swap"}]
 set leakage_in [expr {[info exists ::env(ERB_LEAKAGE_IN)] ? $::env(ERB_LEAKAGE_IN) : "eco"}]
 set leakage_out [expr {[info exists ::env(ERB_LEAKAGE_OUT)] ? $::env(ERB_LEAKAGE_OUT) : "leakage"}]
 set leakage_parasitics [expr {[info exists ::env(ERB_LEAKAGE_PARASITICS)] ? $::env(ERB_LEAKAGE_PARASITICS) : "spef"}]
-read_stage $leakage_in {SS FF}
+set swaps_file $build/reports/${leakage_out}_swaps.txt
+if {$leakage_session eq "swap"} {
+  read_stage $leakage_in {SS FF}
+} else {
+  read_stage ${leakage_out}_functional {SS FF}
+}
 set_wire_parasitics
 
 # Read a mode's constraints and the wires of both corners
@@ -35,12 +43,15 @@ proc kept_cell {name master} {
 }
 
 # Slower twin of a master: SLVT to LVT and LVT to RVT, with the same footprint and pins
+# The kit's RVT XOR, XNOR and half adder cells have other arcs at FF than at SS, which the timer cannot
+# swap in with both corners loaded, so they stay LVT.
 set twins [dict create]
 proc slower_twin {master} {
   global twins
   if {![dict exists $twins $master]} {
     set twin ""
-    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} name] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} name]} {
+    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} name] ||
+        (![regexp {^(XOR2|XNOR2|HAxp5)} $master] && [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} name])} {
       set cells [get_lib_cells -quiet */$name]
       if {[llength $cells]} {
         set twin [lindex $cells 0]
@@ -84,14 +95,21 @@ proc candidate_slacks {} {
   return $worst
 }
 
-# Put back the original master of every swapped cell on the paths under the margin, until none is left
-proc restore_paths {mode margin} {
-  global original
+# Put back the original master of every swapped cell on the paths under the setup or hold margin, until
+# none is left
+# A slower flop can need more hold time, so the hold paths are checked too.
+proc restore_paths {mode} {
+  global original leakage_margin leakage_hold_margin
   time_mode $mode
   set restored 0
   while {1} {
     set round 0
-    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set ends [concat \
+      [find_timing_paths -path_delay max -slack_max $leakage_margin -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] \
+      [find_timing_paths -path_delay min -slack_max $leakage_hold_margin -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]]
+    # Collect the cells first, since a swap invalidates the paths still to be read
+    set found [dict create]
+    foreach end $ends {
       foreach pin [[$end path] pins] {
         set inst [$pin instance]
         if {$inst eq "NULL" || $inst eq ""} {
@@ -99,11 +117,14 @@ proc restore_paths {mode margin} {
         }
         set name [get_full_name $inst]
         if {[dict exists $original $name]} {
-          replace_cell $inst [lindex [get_lib_cells -quiet */[dict get $original $name]] 0]
-          dict unset original $name
-          incr round
+          dict set found $name $inst
         }
       }
+    }
+    dict for {name inst} $found {
+      replace_cell $inst [lindex [get_lib_cells -quiet */[dict get $original $name]] 0]
+      dict unset original $name
+      incr round
     }
     incr restored $round
     if {$round == 0} {
@@ -112,38 +133,10 @@ proc restore_paths {mode margin} {
   }
 }
 
-# Swap in rounds from the cells with the most slack down, and restore the paths that fall under the margin
-# The margin keeps every path as far from its limit as the ECO stage leaves it, and the first rounds take
-# the cells whose paths can absorb the slower twin many times over.
-set leakage_margin 15
-set leakage_thresholds {300 120 60 30}
-set original [dict create]
-set instances [dict create]
-foreach threshold $leakage_thresholds {
-  set slacks [candidate_slacks]
-  set swapped 0
-  dict for {name slack} $slacks {
-    if {$slack < $threshold} {
-      continue
-    }
-    set inst [dict get $instances $name]
-    set master [get_name [$inst liberty_cell]]
-    set twin [slower_twin $master]
-    if {![dict exists $original $name]} {
-      dict set original $name $master
-    }
-    replace_cell $inst $twin
-    incr swapped
-  }
-  set restored 0
-  foreach mode {func capture} {
-    incr restored [restore_paths $mode $leakage_margin]
-  }
-  puts "Leakage recovery: threshold $threshold ps, $swapped cells swapped to a slower twin, $restored restored"
-}
-
-# Check both modes and the design rules, and restore the drivers of any slew or capacitance miss
-foreach mode {func capture shift} {
+# Restore the drivers of any slew or capacitance miss and the paths that this leaves under the margins,
+# and report the mode's slack
+proc check_mode {mode} {
+  global original
   time_mode $mode
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -165,26 +158,86 @@ foreach mode {func capture shift} {
   }
   if {$restored} {
     puts "Leakage recovery: $restored drivers restored for slew or capacitance in $mode mode"
-    incr restored [restore_paths $mode $leakage_margin]
+    incr restored [restore_paths $mode]
   }
   report_stage_slack leakage $mode
 }
 
-# Count the swaps that stand
-set to_lvt 0
-set to_rvt 0
-dict for {name master} $original {
-  if {[string match *_SL $master]} {
-    incr to_lvt
-  } else {
-    incr to_rvt
-  }
-}
-set counts [count_cells]
-write_report ${leakage_out}_counts.txt [join [list \
-  "Cells swapped to a slower twin: [expr {$to_lvt + $to_rvt}] ($to_lvt SLVT to LVT, $to_rvt LVT to RVT)" \
-  "Standard cells (no taps or fill): [dict get $counts cells]" \
-  [format "SLVT cells: %d (%.1f%%)" [dict get $counts slvt] [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]] \n]
-puts "Leakage recovery: $to_lvt cells SLVT to LVT, $to_rvt cells LVT to RVT"
+set leakage_margin 15
+set leakage_hold_margin 3
+set original [dict create]
+set instances [dict create]
+set start [clock seconds]
 
-write_db $build/$leakage_out.odb
+# Check shift mode in the second session, with the swaps of the first, and write the stage's database
+if {$leakage_session ne "swap"} {
+  set stream [open $swaps_file]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[llength $line] == 2} {
+      dict set original {*}$line
+    }
+  }
+  close $stream
+  set restored [restore_paths shift]
+  puts "Leakage recovery: $restored cells restored for shift mode, [expr {[clock seconds] - $start}] s"
+  check_mode shift
+  set to_lvt 0
+  set to_rvt 0
+  dict for {name master} $original {
+    if {[string match *_SL $master]} {
+      incr to_lvt
+    } else {
+      incr to_rvt
+    }
+  }
+  set counts [count_cells]
+  write_report ${leakage_out}_counts.txt [join [list \
+    "Cells swapped to a slower twin: [expr {$to_lvt + $to_rvt}] ($to_lvt SLVT to LVT, $to_rvt LVT to RVT)" \
+    "Standard cells (no taps or fill): [dict get $counts cells]" \
+    [format "SLVT cells: %d (%.1f%%)" [dict get $counts slvt] [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]] \n]
+  write_db $build/$leakage_out.odb
+  exit
+}
+
+# Swap in one batch the cells whose setup slack covers the slower twin on any path through them
+# A path through a cell with slack s is at most the clock period less s long, and a twin is at most 1.5
+# times as slow, so 430 ps of slack keeps a clk_core path through swapped cells above the 15 ps margin
+# (clk_host's shorter period needs less). One batch only: a second batch of swaps in the same timer
+# session crashed the timer on the trial runs. Paths under the margins are restored all the same.
+set leakage_thresholds {430}
+foreach threshold $leakage_thresholds {
+  set slacks [candidate_slacks]
+  set swapped 0
+  dict for {name slack} $slacks {
+    if {$slack < $threshold} {
+      continue
+    }
+    set inst [dict get $instances $name]
+    set master [get_name [$inst liberty_cell]]
+    set twin [slower_twin $master]
+    if {![dict exists $original $name]} {
+      dict set original $name $master
+    }
+    replace_cell $inst $twin
+    incr swapped
+  }
+  set restored 0
+  foreach mode {func capture} {
+    incr restored [restore_paths $mode]
+  }
+  puts "Leakage recovery: threshold $threshold ps, $swapped cells swapped to a slower twin, $restored restored, [expr {[clock seconds] - $start}] s"
+}
+
+# Check both modes and the design rules
+foreach mode {func capture} {
+  check_mode $mode
+}
+
+# Hand the swaps that stand to the shift session
+set stream [open $swaps_file w]
+dict for {name master} $original {
+  puts $stream [list $name $master]
+}
+close $stream
+puts "Leakage recovery: [dict size $original] cells swapped after the functional and capture modes"
+write_db $build/${leakage_out}_functional.odb
