@@ -177,7 +177,7 @@ reroute: $(BUILD)/reroute.odb
 
 # An ECO writes its routed database from the base's final one instead (eco/ECO.mk)
 ifeq ($(ECO),)
-$(BUILD)/reroute.odb: $(BUILD)/route.odb flow/reroute.tcl flow/reroute_sites.txt $(FLOW_FILES)
+$(BUILD)/reroute.odb: $(BUILD)/route.odb flow/reroute.tcl flow/reroute_sites.txt flow/reroute_nets.txt $(FLOW_FILES)
 	$(OPENROAD) flow/reroute.tcl > $(BUILD)/logs/reroute.log 2>&1 || { tail -5 $(BUILD)/logs/reroute.log; exit 1; }
 endif
 
@@ -192,6 +192,8 @@ $(BUILD)/eco.odb: $(BUILD)/reroute.odb flow/eco_timing.tcl flow/eco.tcl $(FLOW_F
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -5 $(BUILD)/logs/eco.log; exit 1; }
 
 # Leakage recovery on the routed database: cells with setup slack to spare take their slower, less leaky twin
+# It stands outside the chain to the final database: on the routed database of run p1250 of a7dfd7a its first
+# session ended with a crash of the timer (signal 11), which the trial runs on a placed database did not show.
 .PHONY: leakage
 leakage: $(BUILD)/leakage.odb
 
@@ -204,7 +206,7 @@ $(BUILD)/leakage.odb: $(BUILD)/eco.odb flow/leakage.tcl $(FLOW_FILES) $(SDC)
 # Final database, DEF, netlist and parasitics, with the routed timing, and the GDS
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 
-$(BUILD)/final.odb: $(BUILD)/leakage.odb flow/final.tcl $(FLOW_FILES) $(SDC)
+$(BUILD)/final.odb: $(BUILD)/eco.odb flow/final.tcl $(FLOW_FILES) $(SDC)
 	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -5 $(BUILD)/logs/final.log; exit 1; }
 
 # Stream the DEF with the kit's cell GDS. The register file macros have no GDS and stay empty cells.

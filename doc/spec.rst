@@ -1110,9 +1110,7 @@ top of each tree above them. The ratio itself is measured from the idle run of
 the testbench against the sustained run, on the same netlist and parasitics, at
 SS, 0.63 V, 100 C, like the other targets. At that corner leakage is a large part
 of the idle power, because the kit's LVT and SLVT cells leak five to eight times
-their typical figure there. Cells whose paths have setup slack to spare are
-therefore swapped to their RVT twins, and SLVT cells to LVT, on the routed
-database, where a twin's equal footprint leaves the wires in place.
+their typical figure there.
 
 Area
 ----

@@ -3,8 +3,8 @@
 set flow [file dirname [file normalize [info script]]]
 source $flow/common.tcl
 
-# Read the routed, repaired and recovered design at the slow and fast corners
-read_stage leakage {SS FF}
+# Read the routed and repaired design at the slow and fast corners
+read_stage eco {SS FF}
 set_wire_parasitics
 
 # Connect every cell to the supplies and check the grid and the placement
