@@ -227,7 +227,8 @@ module erb_xcheck_tb;
     $display("xcheck: %0.1f ns, %0d checks, %0d unknown", $realtime, checks, unknowns);
 
     // Reset each domain alone and all together, at the shortest lengths in operation
-    #(reset_end + check_ns / 3.0 - $realtime);
+    // A run whose reads waited long is already past the mark, and a negative delay would never end.
+    if ($realtime < reset_end + check_ns / 3.0) #(reset_end + check_ns / 3.0 - $realtime);
     pulse_resets(1, 0, 0);
     #400.0;
     pulse_resets(0, 1, 0);
@@ -239,7 +240,7 @@ module erb_xcheck_tb;
     apb_read(STATUS);
     $display("xcheck: %0.1f ns, %0d checks, %0d unknown", $realtime, checks, unknowns);
 
-    #(reset_end + check_ns - $realtime);
+    if ($realtime < reset_end + check_ns) #(reset_end + check_ns - $realtime);
     checking = 0;
     $display("xcheck: %0d checks over %0.0f ns after the power-up reset, %0d unknown", checks, check_ns, unknowns);
     if (checks > 0 && unknowns == 0) begin
