@@ -177,7 +177,7 @@ reroute: $(BUILD)/reroute.odb
 
 # An ECO writes its routed database from the base's final one instead (eco/ECO.mk)
 ifeq ($(ECO),)
-$(BUILD)/reroute.odb: $(BUILD)/route.odb flow/reroute.tcl flow/reroute_sites.txt flow/reroute_nets.txt $(FLOW_FILES)
+$(BUILD)/reroute.odb: $(BUILD)/route.odb flow/reroute.tcl flow/reroute_sites.txt $(FLOW_FILES)
 	$(OPENROAD) flow/reroute.tcl > $(BUILD)/logs/reroute.log 2>&1 || { tail -5 $(BUILD)/logs/reroute.log; exit 1; }
 endif
 
