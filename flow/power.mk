@@ -13,7 +13,7 @@ POWER_SIM := $(POWER_DIR)/sim
 POWER_TEST := $(POWER_DIR)/test
 POWER_BENCH_FILES := scripts/idle_power_sim.sh scripts/liberty_models.py design.json model/fakeregfile_128x64.sv \
                      model/erb_ref_pkg.sv $(wildcard tb/erb_tb*.sv tb/erb_tb*.svh)
-POWER_FILES := scripts/idle_power.sh scripts/idle_power.tcl $(FLOW_FILES) $(SDC) $(filter %_SS_% %_TT_%,$(LIBERTY))
+POWER_FILES := scripts/idle_power.sh scripts/idle_power.tcl scripts/vcd_scope.py $(FLOW_FILES) $(SDC) $(filter %_SS_% %_TT_%,$(LIBERTY))
 
 .PHONY: idle_ratio idle_ratio_test idle_breakdown slvt_share slvt_share_test
 .PRECIOUS: $(POWER_SIM)/%.vcd

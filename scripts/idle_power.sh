@@ -30,6 +30,16 @@ done
 # Measure each run's standard-cell power in its own timer session, at the sign-off corner (SS) and at TT
 # for comparison; each session must give one figure
 declare -A power_of
+declare -A block_trace
+for run in idle workload; do
+  activity=$idle_activity
+  [ "$run" = workload ] && activity=$workload_activity
+  block_trace[$run]=$folder/${run}_block.vcd
+  if ! python3 "$root/scripts/vcd_scope.py" "$activity" "${block_trace[$run]}" erb_tb/dut; then
+    echo "IDLE RATIO FAIL: no block scope in the $run trace $activity"
+    exit 1
+  fi
+done
 for corner in SS TT; do
   for run in idle workload; do
     activity=$idle_activity
@@ -41,7 +51,7 @@ for corner in SS TT; do
     fi
     log=$folder/power_${run}_$corner.log
     ERB_POWER_NETLIST=$(realpath "$netlist") ERB_POWER_SPEF=$(realpath "$parasitics") \
-      ERB_POWER_ACTIVITY=$(realpath "$activity") ERB_POWER_RUN=$run ERB_POWER_MIN_ANNOTATED=$min_annotated \
+      ERB_POWER_ACTIVITY=$(realpath "${block_trace[$run]}") ERB_POWER_RUN=$run ERB_POWER_MIN_ANNOTATED=$min_annotated \
       ERB_POWER_CORNER=$corner $openroad_command "$root/scripts/idle_power.tcl" > "$log" 2>&1 || true
     grep -E "^$run: activity from the trace" "$log" || true
     power=$(awk -v run="$run" -v corner="$corner" '$1 == "POWER" && $2 == run && $3 == corner { print $5 }' "$log")
