@@ -486,8 +486,8 @@ Ring limits and free entries
 Each domain has a ring of 128 entries. REPLAY_LIMIT[d] sets how many of them
 ingress may fill. A beat waits while either ring that it writes holds as many
 records as its limit or more, as seen on the host side, so records always
-reach the rings in the order in which they arrived. A record that the host sent
-within the count on ``host_in_free``, as described below, waits only while its
+reach the rings in the order in which they arrived. A record that the host first
+offered within the count on ``host_in_free``, as described below, waits only while its
 ring holds 128 records, so a limit lowered after that count was shown does not
 hold it. The wait depends only on the domains of the valid slots and not on
 whether the order check will drop a record.
@@ -1611,7 +1611,7 @@ it applies.
    * - Lowering REPLAY_LIMIT[d] below the records in ring *d*
      - No record is removed. ``host_in_free[8d+7:8d]`` reads 0 and beats for *d*
        wait until the ring drains below the new limit. Records that the host
-       sent within ``host_in_free`` before it showed the new limit still enter
+       first offered within ``host_in_free`` before it showed the new limit still enter
        the ring, which can then hold more records than the new limit.
    * - Writing START[d] while domain *d* runs
      - The count is not changed. The value is used at the next restart.

@@ -60,6 +60,10 @@ module erb_ingress (
   logic [3:0]      grant_two;
   logic [3:0]      grant_one_next;
   logic [3:0]      grant_two_next;
+  logic [3:0]      held_one;
+  logic [3:0]      held_two;
+  logic            offer_waiting;
+  logic            offer_clock;
   logic            arrival_clock;
   logic            second_same;
 
@@ -174,11 +178,30 @@ module erb_ingress (
     .gated_clock (pin_clock)
   );
 
+  // A beat that waited on ready keeps the credit of the first edge at which it was offered,
+  // since the host judged it by host_in_free in the cycle before that edge.
   always_ff @(posedge pin_clock) begin
     pin_data <= host_in_tdata;
     pin_keep <= host_in_tkeep;
-    grant_one <= grant_one_next;
-    grant_two <= grant_two_next;
+    grant_one <= offer_waiting ? held_one : grant_one_next;
+    grant_two <= offer_waiting ? held_two : grant_two_next;
+  end
+
+  // Note a beat left on offer at an edge, and keep its credit from the first such edge
+  always_ff @(posedge host_clock) begin
+    offer_waiting <= host_in_tvalid & ~host_in_tready & ~host_reset;
+  end
+
+  erb_clock_gate u_offer_gate (
+    .clock       (host_clock),
+    .enable      ((host_in_tvalid & ~host_in_tready & ~offer_waiting) | host_reset),
+    .test_enable (test_enable),
+    .gated_clock (offer_clock)
+  );
+
+  always_ff @(posedge offer_clock) begin
+    held_one <= grant_one_next;
+    held_two <= grant_two_next;
   end
 
   // Keep the records of each domain taken at the last edge
@@ -197,7 +220,7 @@ module erb_ingress (
     end
   end
 
-  // Find the credit that host_in_free grants to a beat taken at the next edge
+  // Find the credit that host_in_free grants to a beat offered at the next edge
   // host_in_free shows the records taken up to two edges back, as the host counts them.
   always_comb begin
     for (int d = 0; d < 4; d++) begin
@@ -219,7 +242,7 @@ module erb_ingress (
     assign pin_arrival[k] = (pin_useful & pin_slot[k].valid) ? (4'b0001 << pin_slot[k].domain) : 4'b0000;
   end
 
-  // Mark each record that the host sent within its credit
+  // Mark each record that the host first offered within its credit
   // A second record of one domain needs credit for two.
   assign second_same = pin_slot[0].valid & (pin_slot[1].domain == pin_slot[0].domain);
   assign pin_slot[0].granted = grant_one[pin_slot[0].domain];
@@ -323,7 +346,7 @@ module erb_ingress (
   assign same_domain = slot_valid[0] & slot_valid[1] & (slot_domain[0] == slot_domain[1]);
 
   // Wait while a target ring is at its limit or held
-  // A record sent within host_in_free waits only for a full ring, so a limit lowered after the credit was
+  // A record first offered within host_in_free waits only for a full ring, so a limit lowered after the credit was
   // shown does not stop the records already on their way.
   assign wait_limit = |(limited & ~room) | |(targets & ~space);
   assign wait_hold = |(targets & hold);
