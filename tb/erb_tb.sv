@@ -254,6 +254,7 @@ module erb_tb;
       "gates":    runs.test_gates();
       "overlap":  runs.test_overlap();
       "limit_lower": runs.test_limit_lower();
+      "limit_lower_held": runs.test_limit_lower_held();
       "reset_reads": runs.test_reset_reads();
       default: miss($sformatf("unknown test %s", test_name));
     endcase

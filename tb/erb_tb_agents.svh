@@ -169,6 +169,7 @@
   beat_t host_beats [$];
   bit host_obeys_credit = 1;
   bit host_pairs_only = 0;
+  int host_same_percent = 0;
   int host_gap_percent = 0;
   int host_next_domain = 0;
   bit host_sending = 1;
@@ -213,6 +214,15 @@
         picked[slots] = d;
         slots++;
         credit[d]--;
+
+        // Pair two records of the first domain now and then, within its credit for both
+        if (slots == 1 && host_same_percent > 0 && host_records[d].size() > 1 && credit[d] > 0) begin
+          if ($urandom_range(99) < host_same_percent) begin
+            picked[1] = d;
+            slots = 2;
+            credit[d]--;
+          end
+        end
       end
     end
     if (slots == 0) return 0;

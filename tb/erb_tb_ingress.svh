@@ -272,10 +272,193 @@
     check_all("limit lowered below the records of ring 0");
   endtask
 
+  // REPLAY_LIMIT[1] lowered to 1 while a beat with a record of domain 1 in slot 0, first offered within host_in_free
+  // with host_in_tready low, stays on offer until host_in_free[15:8] reads 0. The record must still enter its ring, so
+  // the records of domain 0 behind it go on, the stall falls, and every record is delivered at its stamp.
+  // The host cycle that shows the new limit is predicted from an earlier write, timed from its APB setup cycle,
+  // because the clocks keep a fixed phase. Three beats of two domain 0 records from an idle input then hold
+  // host_in_tready low in the cycle before it, in which the beat of domain 1 is built.
+  task automatic ingress_limit_lower_held();
+    int d;
+    int e;
+    int waited;
+    int stuck;
+    int credit;
+    int free_at_offer;
+    int paired;
+    int ready_low_cycles;
+    int unsigned beats_before;
+    longint setup_cycle;
+    longint latency;
+    longint fall_cycle;
+    longint offer_cycle;
+    longint taken_cycle;
+    record_t held;
+    beat_t offered;
+    bit on_offer;
+    bit ready_low;
+    bit deadlock;
+    d = 1;
+    e = 0;
+    note("ingress: REPLAY_LIMIT[1] lowered to 1 while a beat of domains 1 and 0 waits on host_in_tready");
+
+    // Restart domains 1 and 0 from 1000 with their stall terms on
+    waited = 0;
+    while ((host_offered_valid || host_beats.size() > 0) && waited < 4000) begin
+      host_cycles(1);
+      waited++;
+    end
+    stop_ticks();
+    set_control(4'h0, 4'h0, 0);
+    reg_write(ADDR_REPLAY_LIMIT + 12'(4 * d), 32'd128);
+    reg_write(ADDR_REPLAY_LIMIT + 12'(4 * e), 32'd128);
+    set_start(d, 48'd1000);
+    set_start(e, 48'd1000);
+    set_control(4'h3, 4'h0, 1);
+    restart(4'h3);
+    wait_ready();
+
+    // Time a limit write from its APB setup cycle to the first host cycle that shows it
+    fork
+      reg_write(ADDR_REPLAY_LIMIT + 12'(4 * d), 32'd100);
+    join_none
+    while (!(apb_psel === 1'b1 && apb_penable === 1'b0)) host_cycles(1);
+    setup_cycle = host_cycle;
+    while (host_in_free[8 * d +: 8] != 8'd100 && host_cycle - setup_cycle < 400) host_cycles(1);
+    latency = host_cycle - setup_cycle;
+    if (latency >= 400 || latency <= 24) begin
+      miss($sformatf("REPLAY_LIMIT[1] write showed on host_in_free after %0d host cycles", latency));
+    end
+    reg_write(ADDR_REPLAY_LIMIT + 12'(4 * d), 32'd128);
+    note($sformatf("ingress: a REPLAY_LIMIT write shows on host_in_free %0d host cycles after its setup cycle", latency));
+
+    // Tick both domains whenever the stall allows, and stream both within host_in_free, often two of one domain
+    host_obeys_credit = 1;
+    host_next_domain = d;
+    host_same_percent = 40;
+    set_ticks(d, 1);
+    set_ticks(e, 1);
+    queue_stream(d, 48'd5000, 28, 1, 0, 71);
+    queue_stream(e, 48'd1001, 700, 1, 1, 72);
+
+    // Send 28 records of domain 1
+    waited = 0;
+    paired = 0;
+    ready_low_cycles = 0;
+    while (host_records[d].size() > 0 && waited < 2000) begin
+      host_cycles(1);
+      waited++;
+      if (!host_ready_seen) ready_low_cycles++;
+      if (host_last_accept == host_cycle && host_taken.keep == 32'hFFFF_FFFF &&
+          domain_of(host_taken.data[127:0]) == domain_of(host_taken.data[255:128])) paired++;
+    end
+    note($sformatf("ingress: %0d host cycles to send 28 records of domain 1, %0d beats with two records of one domain, host_in_tready low in %0d cycles",
+                   waited, paired, ready_low_cycles));
+
+    // Lower the limit, and predict the host cycle that shows it
+    host_cycles(4);
+    fork
+      reg_write(ADDR_REPLAY_LIMIT + 12'(4 * d), 32'd1);
+    join_none
+    while (!(apb_psel === 1'b1 && apb_penable === 1'b0)) host_cycles(1);
+    setup_cycle = host_cycle;
+    fall_cycle = setup_cycle + latency;
+
+    // Pause the host, then send three beats of two domain 0 records from an idle input
+    while (host_cycle < fall_cycle - 24) host_cycles(1);
+    host_sending = 0;
+    while (host_cycle < fall_cycle - 5) host_cycles(1);
+    if (host_offered_valid || host_in_tready !== 1'b1) miss("host input not idle before the three paired beats");
+    host_same_percent = 100;
+    host_next_domain = e;
+    host_sending = 1;
+
+    // Queue the last record of domain 1 after the third paired beat is built, so that the next beat carries it
+    while (host_cycle < fall_cycle - 2) host_cycles(1);
+    held = make_record(d, 48'd5028, payload_of(d, 48'd5028, 71), 1);
+    host_records[d].push_back(held);
+    host_same_percent = 0;
+    host_next_domain = d;
+
+    // Check in host cycle k that the beat was built within the credit while host_in_tready was low
+    host_cycles(1);
+    offer_cycle = host_cycle;
+    offered = host_offered;
+    on_offer = host_offered_valid && offered.keep == 32'hFFFF_FFFF && record_t'(offered.data[127:0]) == held &&
+               domain_of(offered.data[255:128]) == e;
+    ready_low = !host_ready_seen;
+    free_at_offer = int'(host_free_seen[8 * d +: 8]);
+    credit = host_credit(d);
+    host_same_percent = 40;
+    if (!on_offer) begin
+      miss($sformatf("host cycle %0d: no beat with domain 1 in slot 0 and domain 0 in slot 1 on offer", offer_cycle));
+    end
+    if (!ready_low) begin
+      miss($sformatf("host cycle %0d: host_in_tready high, so the beat would be taken at the next edge", offer_cycle));
+    end
+    if (credit <= 0) begin
+      miss($sformatf("host cycle %0d: host_in_free[15:8] %0d leaves no credit for domain 1", offer_cycle, free_at_offer));
+    end
+
+    // Check in host cycle k + 1 that the new limit shows while the beat stays on offer
+    host_cycles(1);
+    if (host_in_free[8 * d +: 8] != 8'd0) begin
+      miss($sformatf("host cycle %0d: host_in_free[15:8] reads %0d, not 0", host_cycle, host_in_free[8 * d +: 8]));
+    end
+    if (!host_offered_valid || host_offered.data != offered.data || host_offered.keep != offered.keep) begin
+      miss($sformatf("host cycle %0d: the beat is no longer on offer", host_cycle));
+    end
+
+    // Wait for the beat to be taken
+    waited = 0;
+    while (host_offered_valid && host_offered.data == offered.data && waited < 200) begin
+      host_cycles(1);
+      waited++;
+    end
+    taken_cycle = host_last_accept;
+    if (host_taken.data != offered.data || taken_cycle <= offer_cycle + 1) miss("the beat with the record of domain 1 was not taken");
+    note($sformatf("ingress: beat built in host cycle %0d with host_in_free[15:8] %0d, credit %0d and host_in_tready low, host_in_free[15:8] 0 in host cycle %0d, beat taken at edge %0d",
+                   offer_cycle, free_at_offer, credit, offer_cycle + 1, taken_cycle));
+
+    // Watch beats and the stall, and call it a deadlock when no beat is taken with the stall high for 2000 cycles
+    host_cycles(2);
+    beats_before = beats_accepted;
+    stuck = 0;
+    deadlock = 0;
+    repeat (3000) begin
+      core_cycles(1);
+      if (beats_accepted != beats_before || emu_stall !== 1'b1) stuck = 0;
+      else stuck++;
+      beats_before = beats_accepted;
+      if (stuck >= 2000) begin
+        deadlock = 1;
+        break;
+      end
+    end
+    if (deadlock) begin
+      miss($sformatf("no beat taken and emu_stall high for %0d core cycles after REPLAY_LIMIT[1] fell to 1 with a beat held on offer (host_in_free %h, host_in_tready %b)",
+                     stuck, host_in_free, host_in_tready));
+      model.errors[ERROR_BLOCKED] = 1;
+      reg_write(ADDR_REPLAY_LIMIT + 12'(4 * d), 32'd128);
+    end
+
+    // Deliver both streams, then restore the limit and the host
+    wait_replay_done(20000);
+    reg_write(ADDR_REPLAY_LIMIT + 12'(4 * d), 32'd128);
+    host_same_percent = 0;
+    check_all("limit lowered with a beat of domain 1 held on offer");
+  endtask
+
   task automatic test_limit_lower();
     watchdog_ns = 60000;
     power_on_reset();
     ingress_limit_lower();
+  endtask
+
+  task automatic test_limit_lower_held();
+    watchdog_ns = 60000;
+    power_on_reset();
+    ingress_limit_lower_held();
   endtask
 
   task automatic test_ingress();
@@ -286,4 +469,5 @@
     ingress_limits();
     ingress_deadlock();
     ingress_limit_lower();
+    ingress_limit_lower_held();
   endtask
