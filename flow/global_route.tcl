@@ -66,6 +66,17 @@ foreach mode {func capture} {
   }
 }
 
+# Repair slew and capacitance once more, with the margin, since the timing repair above resizes and moves
+# cells and buffers nets without it. On run p1250 of 9e2336c, net5073 (one BUFx5, three loads over 104 um
+# across the macro row) read 372.9 ps at its far loads on the extracted wires, against the limit of 320.
+read_constraints func 1
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 # Report both modes on the final global routes
 foreach mode {func capture} {
   read_constraints $mode 1
