@@ -1012,12 +1012,14 @@ Idle power
 ----------
 
 The specification asks that, with the emulator stopped and the rings full, the
-standard-cell power be at most 15% of that at full load. The ratio is measured
-with ``make idle_ratio`` from two testbench runs on the final netlist, which
-are traced in a gate-level simulation without cell delays and then evaluated on
-the extracted wires at TT. The register files are left out of both sides of the
-ratio. ``make signoff`` runs it among its own checks on the final database, and
-that figure is the block's delivered idle ratio.
+standard-cell power be at most 15% of that at full load, at SS, 0.63 V, 100 C
+like its other targets. The ratio is measured with ``make idle_ratio`` from two
+testbench runs on the final netlist, which are traced in a gate-level
+simulation without cell delays and then evaluated on the extracted wires at SS,
+where it is checked, and at TT, where it is reported for comparison. The
+register files are left out of both sides of the ratio. ``make signoff`` runs it
+among its own checks on the final database, and that figure is the block's
+delivered idle ratio.
 
 .. list-table::
    :header-rows: 1
@@ -1054,18 +1056,27 @@ that figure is the block's delivered idle ratio.
    * - Figure
      - Value
      - Run
-   * - Standard-cell power, idle
+   * - Standard-cell power at TT, idle
      - 2.86 mW
      - p1250_eco1 of b9bee0d
-   * - Standard-cell power, workload
+   * - Standard-cell power at TT, workload
      - 19.40 mW
      - p1250_eco1 of b9bee0d
-   * - Idle ratio
-     - 14.74%, against 15%, met
+   * - Idle ratio at TT
+     - 14.74%
      - p1250_eco1 of b9bee0d
    * - Register files, idle and workload
      - 1.55 mW and 47.79 mW
      - p1250_eco1 of b9bee0d
+   * - Standard-cell power at SS, idle and workload
+     - 4.35 mW (2.33 mW leakage) and 16.79 mW (2.06 mW leakage)
+     - p1250 of c5b7ae3
+   * - Idle ratio at SS, where it is checked
+     - 25.89%, against 15%, missed
+     - p1250 of c5b7ae3
+   * - Idle ratio at TT, reported
+     - 15.01%
+     - p1250 of c5b7ae3
 
 Most of the idle power is in the clock buffers that still toggle with every
 bank gate closed: 1.30 mW of switching and internal power, of which 0.65 mW in
